@@ -1,0 +1,89 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and the plan was changed before the RTL was written. A second reading of the plan against the requirements added findings S1 to S4. The last column names the testbench run (``kx_chip_tb``, by its plusargs) or the script that covers each finding. Findings that a bench run covers were seen to fail that run only where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The bank half taken from row parity: a frame has 9 rows, so row 8 and the next row 0 are both even. Row 0's arrivals overwrite half 0 while the pass of row 8 still reads it (column 17 is overwritten near cycle 226, slot 300 reads it near cycle 903), so late slots of output row 8 are wrong in every frame.
+     - high
+     - The half bit toggles at every row boundary and is never set from the frame pulse.
+     - ``test=workload``: one full frame and the row 8 to row 0 boundary, every byte compared.
+   * - R2
+     - A soft reset of one domain resets one side of a line FIFO. The write pointer returns to 0 while the read pointer stays at 1, seven stale entries are read from a 4-entry FIFO, and a stale frame flag moves the row timing. The transmitter restarts at a random distance.
+     - high
+     - Either soft reset resets both sides of both FIFOs, each through a synchronizer of its own domain. The core discards entries up to a frame flag, and the transmitter starts at a fill of two.
+     - ``test=reset_line`` and ``test=reset_core``: each soft reset alone in mid-traffic, then traffic checked.
+   * - R3
+     - A reset synchronizer on ``spi_sclk``: the clock idles low in mode 0, so the first two edges of the first command after a reset only release the synchronizer, and the command is lost without any sign.
+     - high
+     - The SPI shifter is reset asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high and leaves reset when ``spi_cs_n`` falls. There is no synchronizer in the SPI domain.
+     - ``test=reset_chip`` (transfer started in the first SPI period after ``rst_n`` rises) and ``test=spi_abort``.
+   * - R4
+     - A closed clock gate on a disabled bank pair stops the 0xFF fill after reset and any disconnect fill. Unconnected columns send power-up bytes once the pair is enabled, or a disconnect never completes.
+     - medium
+     - The gate is open while the pair is enabled, while the core initializes or a fill is pending, and in test mode. Port enables take effect at a row boundary.
+     - ``test=port_enable``: ports enabled after initialization with unconnected columns checked for 0xFF, and a disconnect on a disabled pair.
+   * - R5
+     - A disconnect fill overwritten by a write already in the pipeline: the fabric reads the old word at T, the clear lands at T+2, the fill at T+5, and the old byte is written at T+6, leaving a frozen byte on an unconnected column.
+     - medium
+     - The fill starts at least 8 cycles after the cleared word is written.
+     - ``test=requests``: disconnects at many slot positions, each column checked for 0xFF two rows later.
+   * - R6
+     - Columns 252 to 255 accepted: a connection to output column 253 takes a slot that is never read out, so a later legal connect can return NO_PATH (504 - 252 - 252 = 0 free slots), and input column 253 reads words that are never written.
+     - medium
+     - A column above 251 on either side is refused with RANGE before any scan.
+     - ``test=requests``: columns 252 and 255 on each side.
+   * - R7
+     - Reset flops inside scan chains: shifting a 1 into the soft-reset bit or a reset synchronizer clears the other chains during shift, so the scan output does not match.
+     - medium
+     - Under ``test_mode`` every asynchronous reset pin is driven from ``rst_n`` directly, and ``rst_n`` is held high in shift.
+     - ``test=test_mode`` (soft resets have no effect under ``test_mode``); the scan shift simulation through every chain once chains are stitched.
+   * - R8
+     - The output plane selects had no path to the fabric: only the 60 switch states were sent, but the select at T+5 needs the eight 2-bit selects of all four slices.
+     - low
+     - 76 bits travel to the fabric.
+     - ``test=workload``; placed timing of the paths from the connection banks to the fabric.
+   * - R9
+     - Partition pins facing an SRAM: the macros block Metal1 to Metal4, so pins in front of a bank at the west or east edge, and short-edge pins in front of a connection bank, cannot be reached.
+     - low
+     - No pin faces an SRAM edge. The outer connection banks stand off the short edges, and the pins and the clock trunk use the side channels.
+     - Floorplan rule script in CI (pin sides and keep-outs), then routing.
+   * - R10
+     - The die cannot be about 3:1: 41 pads give a 3,920 um long edge, and 52% utilization gives a 918 um core and a 1,630 um die (2.40:1). A 3:1 die leaves a 597 um core, narrower than a 784.48 um connection bank.
+     - medium
+     - The pad count and the utilization rule decide. The ratio is listed against the requirement.
+     - Die figures from placement, in the README.
+   * - R11
+     - The size limit of 60,000 cells for ``kx_core`` is twice the 30,000 estimate and, with the 1.5 factor, would pass a netlist three times the estimate.
+     - medium
+     - None. The limit guards against runaway synthesis only. The size target is met by setting ``PATH_UNITS`` nearest 30,000 cells and by the die-area goal added at RTL freeze.
+     - Cell counts of the first synthesis for each ``PATH_UNITS``, in runs/.
+   * - S1
+     - A frame flag that reaches the receive FIFO during initialization waits at the head while later entries are lost. After initialization the core takes columns 0 to 3, then about column 152 as column 4, until the next flag. About one core reset in ten is hit.
+     - high
+     - Every FIFO entry, flags included, is read and discarded until initialization has ended, and only then does the core look for a frame flag.
+     - ``test=reset_core``: frame pulse placed inside the initialization window.
+   * - S2
+     - Old connection words overwrite the egress fill: a pass reads a stale word just before initialization clears it and writes its byte into a column that the fill has already set to 0xFF. With random words at power-up the same happens after ``rst_n``.
+     - high
+     - Every egress write is blocked until the connection banks are clear and the pipeline is empty, and the egress fill runs after that.
+     - ``test=reset_core`` with a connection made before the reset; gate simulation from random memory contents.
+   * - S3
+     - Connections from a disabled port repeat old traffic, and what is sent depends on whether the neighbouring port of the pair keeps the controller's clock running. What a disabled egress port sends was not specified.
+     - medium
+     - A disabled port supplies 0xFF to the fabric and sends 0x00 and 0xFF on its own columns, forced in logic that is never gated, until complete rows have been written behind it after enabling.
+     - ``test=port_enable``
+   * - S4
+     - A connection word with bad parity is still used, and a later write-back to the same slot recomputes parity over the corrupted fields, which hides the error while the misrouting continues.
+     - medium
+     - A parity failure blocks every egress write of that slot (a corrupted input column or switch state can misroute a byte to another slice's output), records the slot and raises the interrupt. A scan that reads such a word ends with PARITY and writes nothing.
+     - ``test=parity`` (parity injected through CTRL.PARITY_INJECT)

@@ -1,0 +1,233 @@
+Kaolinite-DXC interface
+=======================
+
+This is what you see at the pins and registers of Kaolinite-DXC. The timing inside the chip is in the specification (doc/specification.rst), which this description relies on for the row and slot structure.
+
+Pins
+----
+
+Port k (0 to 7) uses bits 4k+3 to 4k of ``in_data`` and ``out_data``. The pad order is in flow/pads.tsv.
+
+===============  =====  =====  ======  ===================================================================
+pin              dir    width  edge    function
+===============  =====  =====  ======  ===================================================================
+``in_data``      in     32     west    ingress nibbles, sampled on the rising edge of ``line_clk``;
+                                       scan input k on bit k in test mode
+``line_clk``     in     1      west    line clock, 38.88 MHz
+``in_fp``        in     1      west    ingress frame pulse, common to all ports
+``out_data``     out    32     east    egress nibbles, launched on the rising edge of ``line_clk``;
+                                       scan output k on bit k in test mode
+``out_fp``       out    1      east    egress frame pulse
+``clk``          in     1      north   core clock, 116.64 MHz, from the same reference as ``line_clk``
+``rst_n``        in     1      north   chip reset, active low, asserted asynchronously
+``test_mode``    in     1      north   1 in test, 0 in operation
+``scan_en``      in     1      north   scan shift enable
+``spi_sclk``     in     1      south   SPI clock, at most 5 MHz, idles low
+``spi_cs_n``     in     1      south   SPI chip select, active low
+``spi_mosi``     in     1      south   SPI data in
+``spi_miso``     out    1      south   SPI data out, driven only while ``spi_cs_n`` is low
+``irq_n``        out    1      south   interrupt, active low
+===============  =====  =====  ======  ===================================================================
+
+Line timing
+~~~~~~~~~~~
+
+Each port carries one STM-1 at 4 bits per line clock: one byte every two line clocks, high nibble first, 270 columns a row, 9 rows a frame. ``in_fp`` is high for one line clock, together with the high nibble of column 0 of row 0. Inputs are valid from 2 ns to 13 ns after the rising edge of ``line_clk`` at the pin, and the chip samples them on the next rising edge. Outputs are valid within 12 ns of the rising edge of ``line_clk`` at the pin, into 10 pF.
+
+``out_fp`` is high for one line clock, together with the high nibble of column 0 of output row 0, which carries the bytes of the ingress row marked by ``in_fp``. It trails ``in_fp`` by two rows (1,080 line clocks) plus a fixed delay of 24 line clocks at most, whatever the connection map.
+
+On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
+
+SPI
+---
+
+The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. The first ``spi_sclk`` rising edge must follow the falling edge of ``spi_cs_n`` by at least half an SPI period, and ``spi_cs_n`` must stay high for at least one SPI period between transfers. Input delays of up to 40% of the SPI period are met on ``spi_mosi`` and ``spi_cs_n``, and ``spi_miso`` is valid 40% of the period before the next rising edge.
+
+A transfer starts with a command byte: bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 are the register address.
+
+=========  ============================================================================================
+transfer   bits after the command byte
+=========  ============================================================================================
+write      32 data bits on ``spi_mosi``. The write takes effect after the 40th rising edge. A transfer that
+           ends earlier writes nothing, and bits after the 40th are ignored.
+read       8 turnaround bits (``spi_miso`` is 0), then the 32 register bits on ``spi_miso``. The register
+           is sampled once, between the 8th and the 16th rising edge.
+=========  ============================================================================================
+
+Raising ``spi_cs_n`` at any point aborts the transfer, and the next transfer starts with a new command byte.
+
+Registers
+---------
+
+All registers are 32 bits. Unused bits read 0, and addresses that are not listed read 0 and ignore writes. The registers are reset by ``rst_n`` only, except where a field is held by the core datapath, which a core soft reset also clears.
+
+=======  ============  ======  ===========  =====================================================
+addr     name          access  reset        content
+=======  ============  ======  ===========  =====================================================
+0x00     ID            R       0x4B58_010n  bits 31:16 0x4B58, bits 15:8 revision 0x01,
+                                            bits 3:0 PATH_UNITS (n)
+0x01     CTRL          RW      0            control
+0x02     PORT_EN       RW      0            bit k enables port k (ingress and egress)
+0x03     STATUS        R/W1C   see below    status; writing 1 clears a sticky bit
+0x04     IRQ_EN        RW      0            interrupt enables for STATUS bits 2 to 6
+0x05     REQUEST       RW      0            route request; a write starts it
+0x06     RESULT        R       0            outcome of the last request that started
+0x07     PARITY_SLOT   R       0            where the first parity error was found
+0x08     DIAG_SEL      RW      0            connection word to read; a write starts the read
+0x09     DIAG_LO       R       0            bits 31:0 of the word read
+0x0A     DIAG_HI       R       0            bits 63:32 of the word read
+=======  ============  ======  ===========  =====================================================
+
+CTRL
+~~~~
+
+=====  ===============  ==================================================================
+bit    name             function
+=====  ===============  ==================================================================
+0      LINE_RESET       holds the line domain and both line FIFOs in reset while 1
+1      CORE_RESET       holds the core datapath and both line FIFOs in reset while 1;
+                        initialization runs when it returns to 0
+4      PARITY_INJECT    while 1, every write-back of the route search stores inverted
+                        parity bits in the slices whose contents it changes (for
+                        testing the parity check)
+=====  ===============  ==================================================================
+
+PORT_EN
+~~~~~~~
+
+A change of PORT_EN takes effect at the next row boundary of the core. A disabled ingress port supplies 0xFF to every connection that it sources. A disabled egress port sends 0x00 on columns 0 to 17 and 0xFF on every TU-12 column. After a port is enabled, it carries traffic from the first row that was written completely behind it: a connection from input i to output j carries the real bytes from the third egress row that starts after both ports are enabled, and 0xFF before. Connections can be made and removed on disabled ports.
+
+STATUS
+~~~~~~
+
+=====  ===============  ======  ===================================================================
+bit    name             access  set when
+=====  ===============  ======  ===================================================================
+0      INIT             R       the core is in reset, initializing, or not yet aligned to the
+                                ingress frame (requests are refused while it is 1)
+1      BUSY             R       a request is running
+2      DONE             W1C     a request has ended and RESULT holds its outcome
+3      REFUSED_BUSY     W1C     a request was written while another was running
+4      REFUSED_INIT     W1C     a request was written while INIT was 1
+5      PARITY           W1C     a connection word failed its parity check
+6      ALIGN            W1C     an ingress frame flag arrived away from its expected place
+=====  ===============  ======  ===================================================================
+
+``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN.
+
+REQUEST
+~~~~~~~
+
+=======  ============  ===============================================
+bits     field         meaning
+=======  ============  ===============================================
+31       OP            0 connect, 1 disconnect
+26:24    IN_PORT       input port
+23:16    IN_COL        input TU-12 column (0 to 251)
+10:8     OUT_PORT      output port
+7:0      OUT_COL       output TU-12 column (0 to 251)
+=======  ============  ===============================================
+
+A read returns the value last written. A write is taken as follows, in this order:
+
+1. While INIT is 1, the request is refused: REFUSED_INIT is set, and RESULT and BUSY do not change.
+2. While BUSY is 1, the request is refused: REFUSED_BUSY is set, and the running request and RESULT do not change.
+3. If IN_COL or OUT_COL is above 251, the request ends at once with RANGE, before any scan.
+4. Otherwise the request starts: BUSY is set, RESULT shows PENDING with its start slot, and the scan runs as the specification describes.
+
+When a request ends, BUSY clears, RESULT holds the outcome and DONE is set. A request that was started is never refused later, and every started request ends within 1512/n slot periods plus 30 cycles (0.95 rows with three path-test units).
+
+RESULT
+~~~~~~
+
+=======  ======  ======================================================
+bits     field   meaning
+=======  ======  ======================================================
+3:0      CODE    result code
+12:4     SLOT    slot written (OK), or slot cleared (disconnect OK)
+14:13    PLANE   plane of the connection (OK)
+17:16    PATH    path choices c0 (bit 17) and c1 (bit 16) (connect OK)
+26:18    START   first slot of the scan
+=======  ======  ======================================================
+
+SLOT, PLANE and PATH are 0 unless CODE is OK.
+
+=====  ==============  ============================================================================
+code   name            meaning
+=====  ==============  ============================================================================
+0      NONE            no request has started since the last reset of the core
+1      PENDING         the request is running
+2      OK              connect: the connection was written; disconnect: it was removed
+3      RANGE           a column field was above 251; nothing was scanned or written
+4      OUTPUT_BUSY     connect: the output column already has a connection; nothing was written
+5      NOT_CONNECTED   disconnect: the output column has no connection; nothing was written
+6      NO_PATH         connect: no slot was free at both ends with a free plane path
+7      PARITY          a word read by the scan failed its parity check; nothing was written
+=====  ==============  ============================================================================
+
+The core soft reset sets RESULT to NONE.
+
+PARITY_SLOT
+~~~~~~~~~~~
+
+Bits 8:0 hold the slot and bits 11:10 the slice of the first parity error found while STATUS.PARITY was clear. Bit 12 is 0 if the fabric read found it and 1 if the route search did.
+
+DIAG_SEL, DIAG_LO and DIAG_HI
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DIAG_SEL bits 8:0 name a slot (0 to 503) and bits 11:10 a slice. A write starts a read of that slice in a phase 2 cycle, and the 64 bits of the word, parity included, appear in DIAG_LO and DIAG_HI within 20 cycles while INIT is 0, well before any SPI read can follow. During the clear of initialization the read waits until the clear has ended.
+
+Where requests meet
+-------------------
+
+==========================================================  =====================================================================
+case                                                        outcome
+==========================================================  =====================================================================
+request while another runs                                  refused, REFUSED_BUSY set; the running request is not disturbed
+request while the core initializes or is in reset           refused, REFUSED_INIT set
+connect to an output column that has a connection           OUTPUT_BUSY after the full scan; nothing written
+disconnect of an output column without a connection         NOT_CONNECTED after the full scan; nothing written
+column 252 to 255 on either side                            RANGE at once, for connect and disconnect
+no slot free at both ends with a free path                  NO_PATH (only when the input already sources more than 252
+                                                            connections)
+connect to the same input column as another connection      allowed (a broadcast); each output column is a connection of its own
+write-back of slot s while the fabric reads slot s          the connection bank serves one access a cycle, so the fabric reads
+                                                            either the old or the new word. The connection carries traffic
+                                                            from the first pass that reads the new word, and the output column
+                                                            sends 0xFF until then
+disconnect fill against writes already in the pipeline      the fill starts at least 8 cycles after the cleared word is written,
+                                                            after the last pipeline write from the old word; from the second
+                                                            row after DONE the column sends 0xFF
+request or disconnect on a disabled port                    carried out as on an enabled port; the fill of a disabled pair runs
+                                                            because its clock gate stays open while the fill is pending
+CTRL.CORE_RESET during a request                            the request is abandoned, RESULT returns to NONE
+diagnostic read during a write-back                         the write-back goes first; DIAG_LO and DIAG_HI show the word after it
+write to PORT_EN                                            takes effect at the next row boundary
+a word with bad parity                                      its egress writes are blocked in every pass, PARITY is set, and a scan
+                                                            that reads it ends with PARITY; only a core soft reset clears it
+==========================================================  =====================================================================
+
+Resets
+------
+
+==================  ====================================================================================================
+reset               what you see
+==================  ====================================================================================================
+``rst_n``           everything restarts. Registers return to their reset values. The transmitter drives all ones until the
+                    core has initialized, aligned and sent two entries. SPI transfers can start as soon as ``rst_n`` is high.
+CTRL.LINE_RESET     while it is 1, ``out_data`` is all ones, ``out_fp`` is 0 and ingress data are ignored. After it returns
+                    to 0, the receiver waits for the next ``in_fp``, the transmitter restarts at the next entry from the
+                    core, and the core relocks on the next frame flag. Rows that were not received completely are sent as
+                    0xFF on every TU-12 column. Connections and registers are kept.
+CTRL.CORE_RESET     while it is 1, and during the initialization that follows, INIT is 1, requests are refused and the
+                    transmitter drives all ones. All connections are removed, RESULT returns to NONE, and the other
+                    registers are kept. Ports carry traffic again once the core has aligned to the next frame flag.
+``spi_cs_n`` high   aborts the SPI transfer in progress; nothing is written. The next transfer can start at once.
+==================  ====================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset or initializing. The first access allowed after each reset is: an SPI transfer whose ``spi_cs_n`` falls in the first SPI period after ``rst_n`` rises or after a transfer was aborted; a request once INIT reads 0; line data from the first ``in_fp`` after LINE_RESET returns to 0.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, every asynchronous reset is taken straight from ``rst_n``, every clock gate is open, and ``out_data[k]`` shows the end of scan chain k, whose input is ``in_data[k]``. With ``scan_en`` at 1 the chains shift on every rising clock edge. Hold ``rst_n`` high while shifting.

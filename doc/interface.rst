@@ -135,7 +135,7 @@ A read returns the value last written. A write is taken as follows, in this orde
 3. If IN_COL or OUT_COL is above 251, the request ends at once with RANGE, before any scan.
 4. Otherwise the request starts: BUSY is set, RESULT shows PENDING with its start slot, and the scan runs as the specification describes.
 
-When a request ends, BUSY clears, RESULT holds the outcome and DONE is set. A request that was started is never refused later, and every started request ends within 1512/n slot periods plus 30 cycles (0.95 rows with three path-test units).
+When a request ends, BUSY clears, RESULT holds the outcome and DONE is set. A request that was started is never refused later. A connect ends within 1512/n slot periods plus 30 cycles, and a disconnect within 1,552 cycles (0.95 and 0.96 rows with three path-test units).
 
 RESULT
 ~~~~~~
@@ -145,12 +145,12 @@ bits     field   meaning
 =======  ======  ======================================================
 3:0      CODE    result code
 12:4     SLOT    slot written (OK), or slot cleared (disconnect OK)
-14:13    PLANE   plane of the connection (OK)
+14:13    PLANE   plane of the connection made or removed (OK)
 17:16    PATH    path choices c0 (bit 17) and c1 (bit 16) (connect OK)
 26:18    START   first slot of the scan
 =======  ======  ======================================================
 
-SLOT, PLANE and PATH are 0 unless CODE is OK.
+SLOT, PLANE and PATH are 0 unless CODE is OK, and PATH is 0 for a disconnect. When a scan finds both a word with bad parity and the output column in use, the result is PARITY.
 
 =====  ==============  ============================================================================
 code   name            meaning

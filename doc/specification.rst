@@ -207,7 +207,7 @@ If any word read by the scan fails its parity check, the result is PARITY and no
 Timing of a request
 ~~~~~~~~~~~~~~~~~~~
 
-Every request scans a full pass, so its time is fixed: 1512/n slot periods plus at most 30 cycles of hand-off, write-back and fill. That is 0.95 rows for n = 3, 1.42 rows for n = 2 and 2.82 rows for n = 1, each within the requirement of 3/n rows. A connect succeeds whenever the output column is free and the input port already sources at most 252 connections. With at most 251 other columns of output j in use, and at most 252 slots taken by input i, a slot free at both ends exists among the 504, and a Cantor network of three planes always has a free path in it.
+Every request scans a full pass, so its time is fixed: 1512/n slot periods plus at most 30 cycles of hand-off and write-back for a connect. A disconnect reads 504 words whatever n is, and adds the 8-cycle wait and the two fill writes, so it ends within 1,512 cycles plus 40. That is 0.95 rows for n = 3, 1.42 rows for n = 2 and 2.82 rows for n = 1, each within the requirement of 3/n rows. A connect succeeds whenever the output column is free and the input port already sources at most 252 connections. With at most 251 other columns of output j in use, and at most 252 slots taken by input i, a slot free at both ends exists among the 504, and a Cantor network of three planes always has a free path in it.
 
 ``PATH_UNITS`` is a parameter of ``kx_core`` (default set in its RTL, never overridden by the level above). The ID register reports it.
 

@@ -54,7 +54,6 @@ module kx_core #(
   logic [31:0] result;
   logic        done;
   logic        refused_busy;
-  logic        refused_init;
   logic        search_parity_err;
   logic [8:0]  search_parity_slot;
   logic [1:0]  search_parity_slice;
@@ -244,7 +243,6 @@ module kx_core #(
     .result(result),
     .done(done),
     .refused_busy(refused_busy),
-    .refused_init(refused_init),
     .search_parity_err(search_parity_err),
     .search_parity_slot(search_parity_slot),
     .search_parity_slice(search_parity_slice),
@@ -341,7 +339,6 @@ module kx_core #(
     .result(result),
     .done(done),
     .refused_busy(refused_busy),
-    .refused_init(refused_init),
     .search_parity_err(search_parity_err),
     .search_parity_slot(search_parity_slot),
     .search_parity_slice(search_parity_slice),

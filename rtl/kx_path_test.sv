@@ -60,7 +60,8 @@ module kx_path_test (
       source_c0 = stage0_state[source[2:1]] ^ source[0];
       source_c1 = stage1_state[{source_c0, source[2]}] ^ source[1];
 
-      // Lines after stage 0 or 3 clash whatever c1 is, lines after stage 1 or 2 only for equal c1
+      // Every occupied line depends on c0. With equal c0, lines after stage 0
+      // or 3 clash for either c1, lines after stage 1 or 2 only for equal c1.
       shared_any_c1 = (source[2:1] == in_switch) || (output_switch == out_switch);
       shared_same_c1 = (source[2] == in_switch[1]) || (output_switch[1] == out_switch[1]);
 
@@ -73,6 +74,8 @@ module kx_path_test (
   end
 
   // Register the conflicts
+  // Both stages load in every cycle. A new test arrives once per slot period,
+  // and the route search samples the result in the phase that follows it.
   logic [3:0] conflict_q [8];
 
   always_ff @(posedge clk or negedge rst_n) begin

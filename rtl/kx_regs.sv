@@ -27,7 +27,6 @@ module kx_regs #(
   input  logic [31:0] result,
   input  logic        done,
   input  logic        refused_busy,
-  input  logic        refused_init,
   input  logic        search_parity_err,
   input  logic [8:0]  search_parity_slot,
   input  logic [1:0]  search_parity_slice,
@@ -148,6 +147,11 @@ module kx_regs #(
   logic       parity_err;
 
   assign parity_err = search_parity_err | fabric_parity_err;
+
+  // Refuse a request during a core reset here, since the route search is held in reset then
+  logic       refused_init;
+
+  assign refused_init = req_valid && init;
   assign sticky_set = {align_err, parity_err, refused_init, refused_busy, done};
   assign sticky_clear = write_status ? cmd_data[6:2] : '0;
 

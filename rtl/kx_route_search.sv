@@ -14,7 +14,6 @@ module kx_route_search #(
   output logic [31:0]  result,
   output logic         done,
   output logic         refused_busy,
-  output logic         refused_init,
   output logic         search_parity_err,
   output logic [8:0]   search_parity_slot,
   output logic [1:0]   search_parity_slice,
@@ -74,6 +73,7 @@ module kx_route_search #(
 
   state_t state;
 
+  // Name the edges of the slot period
   logic tick;
   logic capture_edge;
 
@@ -89,6 +89,7 @@ module kx_route_search #(
   assign request_in_range = (req_word[23:16] <= 8'd251) && (req_word[7:0] <= 8'd251);
   assign accept = req_valid && !init && !busy && request_in_range;
 
+  // Hold the request
   logic       op_disconnect;
   logic [2:0] in_port;
   logic [7:0] in_col;
@@ -112,34 +113,27 @@ module kx_route_search #(
   end
 
   // Plan the reads
-  // A period carries the tests of PATH_UNITS consecutive (slot, plane) pairs
-  // and uses a new word when one of them is plane 0. A disconnect uses a new
-  // word in every period. The bank reads scan_slot at the end of each phase 1
-  // cycle, and the slot is stepped there only when the following period needs
-  // a new word.
+  // A period tests PATH_UNITS consecutive (slot, plane) pairs and needs a new
+  // word when one of them is plane 0, while a disconnect takes a word in every
+  // period. The slot is stepped only when the following period needs a word.
   logic       issue_active;
   logic [1:0] issue_plane;
   logic [8:0] issue_count;
 
   logic       issue_go;
   logic       issue_disconnect;
-  logic [1:0] plane_now;
-  logic [8:0] count_now;
   logic       fetch_now;
   logic [1:0] plane_next;
   logic       fetch_next;
-  logic [8:0] count_next;
   logic       last_now;
 
+  // Plane and count rest at 0 between requests, so a new request needs no load
   assign issue_go = issue_active || accept;
   assign issue_disconnect = accept ? request_disconnect : op_disconnect;
-  assign plane_now = accept ? 2'd0 : issue_plane;
-  assign count_now = accept ? 9'd0 : issue_count;
-  assign fetch_now = (plane_now == 2'd0) || (int'(plane_now) + PATH_UNITS > 3);
-  assign plane_next = (issue_disconnect || PATH_UNITS == 3) ? 2'd0 : plane_add(plane_now, PATH_UNITS);
+  assign fetch_now = (issue_plane == 2'd0) || (int'(issue_plane) + PATH_UNITS > 3);
+  assign plane_next = (issue_disconnect || PATH_UNITS == 3) ? 2'd0 : plane_add(issue_plane, PATH_UNITS);
   assign fetch_next = (plane_next == 2'd0) || (int'(plane_next) + PATH_UNITS > 3);
-  assign count_next = count_now + 9'(fetch_now);
-  assign last_now = (count_next == 9'(SLOTS)) && (plane_next == 2'd0);
+  assign last_now = (plane_next == 2'd0) && (issue_count == (fetch_now ? 9'(SLOTS - 1) : 9'(SLOTS)));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -149,11 +143,9 @@ module kx_route_search #(
     end else if (tick && issue_go) begin
       issue_active <= !last_now;
       issue_plane <= plane_next;
-      issue_count <= count_next;
+      issue_count <= last_now ? 9'd0 : issue_count + 9'(fetch_now);
     end else if (accept) begin
       issue_active <= 1'b1;
-      issue_plane <= '0;
-      issue_count <= '0;
     end
   end
 
@@ -183,7 +175,7 @@ module kx_route_search #(
     end else if (tick) begin
       bank_valid <= issue_go;
       bank_fetch <= issue_go && fetch_now;
-      bank_plane <= plane_now;
+      bank_plane <= issue_plane;
       bank_last <= issue_go && last_now;
     end
   end
@@ -225,18 +217,22 @@ module kx_route_search #(
   logic       test_fetch;
   logic [1:0] test_plane;
   logic       test_last;
+  logic       test_span;
 
+  // Mark a two-unit period that starts on plane 2 of the held word
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       test_valid <= 1'b0;
       test_fetch <= 1'b0;
       test_plane <= '0;
       test_last <= 1'b0;
+      test_span <= 1'b0;
     end else if (capture_edge) begin
       test_valid <= bank_valid;
       test_fetch <= bank_fetch;
       test_plane <= bank_plane;
       test_last <= bank_last;
+      test_span <= (PATH_UNITS == 2) && bank_fetch && (bank_plane == 2'd2);
     end
   end
 
@@ -372,14 +368,9 @@ module kx_route_search #(
   logic [PATH_UNITS-1:0] unit_c1;
 
   for (genvar u = 0; u < PATH_UNITS; u++) begin : g_path_test
-    if (PATH_UNITS == 3) begin : g_fixed
-      assign unit_plane[u] = 2'(u);
-    end else begin : g_rotating
-      assign unit_plane[u] = plane_add(test_plane, u);
-    end
+    assign unit_plane[u] = plane_add(test_plane, u);
 
-    // With two units the period after a fetch starts on plane 2 of the held word
-    assign unit_previous[u] = (PATH_UNITS == 2) && (u == 0) && test_fetch && (test_plane == 2'd2);
+    assign unit_previous[u] = (u == 0) && test_span;
 
     kx_path_test u_path_test (
       .clk          (clk),
@@ -558,10 +549,8 @@ module kx_route_search #(
       busy <= 1'b0;
       done <= 1'b0;
       refused_busy <= 1'b0;
-      refused_init <= 1'b0;
       result <= '0;
     end else begin
-      refused_init <= req_valid && init;
       refused_busy <= req_valid && !init && busy;
       done <= finish || (req_valid && !init && !busy && !request_in_range);
       if (accept) begin
@@ -595,7 +584,7 @@ module kx_route_search #(
   assign fill_high = out_port[0];
 
   // Invariants
-  logic [36:0] write_fields;
+  logic [35:0] write_fields;
 
   assign write_fields = {wb_op, wb_slot, wb_in_port, wb_in_col, wb_out_port, wb_out_col, wb_plane, wb_c0, wb_c1};
 

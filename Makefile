@@ -1,0 +1,100 @@
+# Kaolinite-DXC build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build/flow
+NUM_CORES := 8
+export TMPDIR := /tmp
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+  KX_ROOT=$(CURDIR) $(if $(KX_RTL),KX_RTL=$(KX_RTL))
+CORE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_core/config.mk
+CHIP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_chip/config.mk
+
+CORE_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_core/base
+CORE_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_core/base
+CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/base
+CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/base
+CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/base
+
+.PHONY: all ci synth scan-replace floorplan place chip-synth chip-floorplan ci-flow check-flow check-floorplan core-abstract \
+  early early-core early-chip cell-counts timing image clean
+
+all: place chip-floorplan
+
+# Partition stages
+synth:
+	$(CORE) synth
+
+scan-replace: synth
+	rm -f $(CORE_RESULTS)/1_3_scan_replace.ok
+	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/lib/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+	test -f $(CORE_RESULTS)/1_3_scan_replace.ok
+
+floorplan: scan-replace
+	$(CORE) floorplan
+
+place: floorplan
+	$(CORE) place
+
+# Top stages, on the partition's abstract
+core-abstract: floorplan
+	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=2_5_abstract
+	test -s $(CORE_RESULTS)/kx_core.lef
+
+chip-synth: core-abstract
+	$(CHIP) synth
+
+chip-floorplan: chip-synth
+	$(CHIP) floorplan
+
+# Continuous integration: sign-off's bench checks, the partition flow and the early checks of both levels
+ci:
+	signoff run signoff/kx_chip.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) early STAGE=3_3_place_gp
+
+# Partition through global placement, then the flow's own checks and the floorplan rules
+ci-flow:
+	$(MAKE) floorplan
+	$(CORE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) check-flow STAGE=3_3_place_gp
+	$(MAKE) check-floorplan STAGE=3_3_place_gp
+
+STAGE ?= 3_place
+check-flow:
+	KX_SDC=$(CURDIR)/constraints/kx_core.sdc scripts/check_flow.sh $(CORE_RESULTS)/$(STAGE).odb $(CORE_LOGS)
+
+check-floorplan:
+	KX_ROOT=$(CURDIR) KX_ODB=$(CORE_RESULTS)/$(STAGE).odb KX_CONFIG=$(CURDIR)/flow/kx_core/config.mk \
+	  scripts/check_floorplan.sh $(CORE_LOGS)/check_floorplan.log
+
+MODE ?= func
+timing:
+	KX_ODB=$(CORE_RESULTS)/$(STAGE).odb KX_SDC=$(CURDIR)/constraints/kx_core.sdc KX_MODE=$(MODE) \
+	  openroad -exit -no_splash -log $(CORE_REPORTS)/timing_$(STAGE)_$(MODE).log scripts/report_timing.tcl > /dev/null
+	grep -E '^timing|^worst slack|^tns' $(CORE_REPORTS)/timing_$(STAGE)_$(MODE).log
+
+# Layout picture of the placed partition
+image:
+	scripts/layout_image.sh $(CORE_RESULTS)/$(STAGE).odb runs/kx_core_place.png
+
+# Sign-off constraint and tap checks before routing: the partition as placed (CI gives
+# STAGE=3_3_place_gp), the top as synthesized
+early: early-core early-chip
+
+early-core:
+	signoff run signoff/kx_core.toml --early build/flow/results/ihp-sg13g2/kx_core/base/$(STAGE).odb
+
+early-chip: chip-synth
+	signoff run signoff/kx_chip.toml --early build/flow/results/ihp-sg13g2/kx_chip/base/1_2_yosys.v
+
+# Cell counts for each number of path-test units
+cell-counts:
+	for units in 1 2 3; do \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_core/config.mk FLOW_VARIANT=units$$units \
+	    VERILOG_TOP_PARAMS="PATH_UNITS $$units" synth || exit 1; \
+	done
+	scripts/cell_counts.sh $(BUILD)/reports/ihp-sg13g2/kx_core
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

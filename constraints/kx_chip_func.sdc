@@ -1,0 +1,3 @@
+# kx_chip functional mode
+set kx_mode func
+source constraints/kx_chip.sdc

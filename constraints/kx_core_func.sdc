@@ -1,0 +1,3 @@
+# kx_core functional mode
+set kx_mode func
+source constraints/kx_core.sdc

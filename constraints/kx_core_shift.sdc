@@ -1,0 +1,3 @@
+# kx_core scan shift mode
+set kx_mode shift
+source constraints/kx_core.sdc

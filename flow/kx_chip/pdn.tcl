@@ -1,0 +1,25 @@
+# Top power grid
+
+# Connect the partition and the pads
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core ring in the gap between the pads and the partition, fed from the core supply pads.
+# pdngen draws each side in its layer's direction, so the north and south sides are TopMetal2 and the
+# east and west sides TopMetal1. The gap is 30 um, of which the core area's margin takes 3.78 um.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 -core_offsets 2.0 -connect_to_pads
+
+# Cross the partition with TopMetal2 straps from ring to ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 100.0 -offset 30.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partition's TopMetal1 supply pins to the straps above them
+define_pdn_grid -name partition -macro -instances u_core -voltage_domains CORE -halo {0 0} -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one flow run of ``kx_core`` or ``kx_chip`` at full size, made with ``make`` and ``NUM_CORES=8``.
+Timing is the slow corner (slow_1p08V_125C) with placement parasitics, ideal clocks, 5% OCV and 0.26 ns
+setup uncertainty, read by ``make timing`` from ``constraints/kx_core.sdc`` in the ``func`` mode and, where
+given, the ``shift`` mode (50 ns clocks). Hold is not repaired or judged before the clock tree. Nothing has
+been routed, so overflow and DRC are not measured yet.
+
+=========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
+run        design              stage           WNS func/shift   TNS (ns)  hold   overflow  DRC    area
+=========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
+place-1    RTL, PATH_UNITS 3   3_place         -14.291 / n/a    -168.1    n/a    n/a       n/a    outline 910 x 3,210 um, 45.8%
+place-1b   same database       3_place         +0.986 / n/a     0.000     n/a    n/a       n/a    same
+place-2    RTL, Metal5 grid    3_place         +1.147 / +2.672  0.000     n/a    n/a       n/a    outline 910 x 3,210 um, 46%
+place-3    same RTL            3_place         +1.147 / +2.672  0.000     n/a    n/a       n/a    same placement as place-2
+ci-2       RTL of 09:48        3_3_place_gp    n/a              n/a       n/a    n/a       n/a    outline 910 x 3,234 um, 45.5%
+place-4    ci-2 continued      3_place         +0.174 / +2.625  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 46%
+place-5    RTL of 09:57        3_place         +1.208 / +2.733  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 45.5%
+ci-3       RTL of 10:07        3_3_place_gp    n/a              n/a       n/a    n/a       n/a    outline 910 x 3,234 um, 45.5%
+place-6    RTL of 10:16        3_place         +0.707 / +2.395  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 45.5%
+chip-1     top, place-6 LEF    2_floorplan     n/a              n/a       n/a    n/a       n/a    die 1,610 x 3,944 um, 96 pads
+=========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
+
+``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
+constraints (``place-1.rst``). The WNS figures of ``place-2`` and ``place-3`` were read with the constraints
+as they stand after ``place-2.rst``. Utilization is cells and macros over the core, from
+``check_floorplan`` (45.5%) or the flow's report (46%), whose core area differs slightly.
+
+The latest partition (``place-6``) has 20,604 placed cells (2,373 of them buffers) and 12 SRAMs, and
+2,834 scan flops in 32 chains. ``make ci-flow`` passed from an empty build folder in 146 s (``ci-2``) and
+205 s (``ci-3``). ``runs/kx_core_place.png`` shows the placement of ``place-6`` (``make image``): cells in
+grey, the SRAMs with their Metal5 stripes, the Metal5 core straps in yellow and the TopMetal1 straps in red.
+
+Records
+-------
+
+============  ===============================================================================
+record        subject
+============  ===============================================================================
+place-1       first placement of the full RTL, scan data paths in func
+pdn-1         Metal5 straps in the partition grid, macro supply pin check
+place-2       scan constraints in the flow and in shift (place-2 to place-6)
+checks-1      the flow checks on bad inputs, ``make ci-flow`` at global placement and its time
+chip-1        first top floorplan: pad ring, partition placement and top grid
+early-1       sign-off early runs of both levels
+============  ===============================================================================
+
+Cell counts at first synthesis
+------------------------------
+
+From ``make cell-counts`` (Yosys, hierarchical, ABC area script), without the 12 SRAMs.
+
+==========  ======  =======  ==================  =====  ==============
+PATH_UNITS  cells   buffers  cells w/o buffers   flops  cell area um2
+==========  ======  =======  ==================  =====  ==============
+1           17,087  990      16,097              2,774  271,723
+2           18,138  1,042    17,096              2,891  284,948
+3           17,929  1,012    16,917              2,836  281,922
+==========  ======  =======  ==================  =====  ==============

@@ -1,0 +1,230 @@
+# Floorplan and scan rules on a placed kx_core
+# Reads KX_ROOT, KX_ODB and KX_CONFIG; prints one RULE FAIL line for every rule broken
+source $::env(KX_ROOT)/flow/kx_core/setup.tcl
+source $::env(KX_ROOT)/flow/lib/scan.tcl
+set failures 0
+proc fail {message} {
+  global failures
+  puts "RULE FAIL: $message"
+  incr failures
+}
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+if {![file exists $::env(KX_ODB)]} { fail "no database $::env(KX_ODB)"; exit 1 }
+read_db $::env(KX_ODB)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Check the routing layer settings of the flow
+puts "rule: routing layers"
+set config [read [open $::env(KX_CONFIG)]]
+if {![regexp -line {^export MAX_ROUTING_LAYER = (\S+)} $config -> top_layer] || $top_layer ne "Metal5"} {
+  fail "MAX_ROUTING_LAYER must be Metal5 in $::env(KX_CONFIG)"
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fail "signal pin [$bterm getName] on $layer" }
+    }
+  }
+}
+
+# Check utilization: cells and macros against the core
+puts "rule: utilization"
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "rule: core %.1f x %.1f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] [expr {100 * $utilization}]]
+if {$utilization < 0.40 || $utilization > 0.65} { fail [format "utilization %.1f%% outside 40%% to 65%%" [expr {100 * $utilization}]] }
+
+# Check macro orientation: unrotated, pins towards the middle of the core
+puts "rule: macro orientation"
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+foreach inst $macros {
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set wanted [expr {$centre < $middle ? "MX" : "R0"}]
+  if {$orient ni {R0 MX}} {
+    fail "[$inst getName] is $orient, not unrotated"
+  } elseif {$orient ne $wanted} {
+    fail "[$inst getName] is $orient, so its pins face away from the middle"
+  }
+}
+
+# Check keep-outs: no cell within the halo of a macro, and the channels beside the connection banks
+puts "rule: halos and channels"
+set halo [expr {int($::kx(halo) * [$block getDbUnitsPerMicron]) - 1}]
+proc in_halo {box macros halo} {
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      return $macro
+    }
+  }
+  return ""
+}
+
+# Before legalization the cells may still overlap a halo, so judge the rows the legalizer will use
+set legal [regexp {^(3_[456]_|3_place\.|[4-6]_)} [file tail $::env(KX_ODB)]]
+set crowded 0
+if {$legal} {
+  set objects [lmap inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set inst
+  }]
+  set kind cells
+} else {
+  set objects [$block getRows]
+  set kind rows
+}
+foreach object $objects {
+  set macro [in_halo [$object getBBox] $macros $halo]
+  if {$macro eq ""} continue
+  if {$crowded < 5} { fail "[$object getName] lies inside the halo of [$macro getName]" }
+  incr crowded
+}
+if {$crowded} { fail "$crowded $kind inside macro halos" }
+foreach inst $macros {
+  if {![string match "*u_conn_bank*" [$inst getName]]} continue
+  set box [$inst getBBox]
+  set west [um [expr {[$box xMin] - [$core xMin]}]]
+  set east [um [expr {[$core xMax] - [$box xMax]}]]
+  set south [um [expr {[$box yMin] - [$core yMin]}]]
+  set north [um [expr {[$core yMax] - [$box yMax]}]]
+  if {min($west, $east) < $::kx(side_channel_min)} {
+    fail [format "%s leaves side channels of %.1f and %.1f um" [$inst getName] $west $east]
+  }
+  if {min($south, $north) < $::kx(side_channel_min)} {
+    fail [format "%s stands %.1f um off the short edge" [$inst getName] [expr {min($south, $north)}]]
+  }
+}
+
+# Check pins against the pad table: same edge, same order, and none facing an SRAM
+puts "rule: pins"
+set pads [read_pad_table $::env(KX_ROOT)/flow/pads.tsv]
+set order [dict create]
+foreach row $pads {
+  lassign $row edge signal cell
+  if {[pad_is_supply $cell]} continue
+  dict lappend order $edge $signal
+}
+set reach [expr {int($::kx(side_channel_min) * [$block getDbUnitsPerMicron])}]
+set found [dict create]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  set along [expr {$edge in {west east} ? $y : $x}]
+  dict lappend found $edge [list [$bterm getName] $along]
+
+  # Look inwards from the pin over one channel width
+  switch $edge {
+    west  { set probe [list $x [expr {$y - 1}] [expr {$x + $reach}] [expr {$y + 1}]] }
+    east  { set probe [list [expr {$x - $reach}] [expr {$y - 1}] $x [expr {$y + 1}]] }
+    south { set probe [list [expr {$x - 1}] $y [expr {$x + 1}] [expr {$y + $reach}]] }
+    north { set probe [list [expr {$x - 1}] [expr {$y - $reach}] [expr {$x + 1}] $y] }
+  }
+  lassign $probe x1 y1 x2 y2
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {$x2 > [$keep xMin] && $x1 < [$keep xMax] && $y2 > [$keep yMin] && $y1 < [$keep yMax]} {
+      fail "pin [$bterm getName] faces [$macro getName] within $::kx(side_channel_min) um"
+    }
+  }
+}
+foreach edge {west east north south} {
+  set placed [lmap item [lsort -integer -index 1 [dict get $found $edge]] {lindex $item 0}]
+  set wanted [dict get $order $edge]
+  if {$edge eq "south"} {
+    # The tri-state enable has no pad of its own and sits beside spi_miso
+    set placed [lsearch -all -inline -exact -not $placed spi_miso_en]
+  }
+  if {$placed ne $wanted} { fail "pins on the $edge edge are not in pad order: $placed" }
+}
+
+# Return a net and the nets behind the buffers and delay cells it drives
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $cell]} {
+        set out [[[$iterm getInst] findITerm X] getNet]
+        if {$out ne "NULL" && $out ni $nets} { lappend nets $out }
+      }
+    }
+  }
+  return $nets
+}
+
+# Check scan chains by walking them in the netlist, from in_data[k] to the mux on out_data[k]
+puts "rule: scan chains"
+set scan_input [dict create]
+foreach inst [scan_flops] {
+  set net [[$inst findITerm SCD] getNet]
+  if {$net ne "NULL"} { dict lappend scan_input [$net getName] $inst }
+}
+set chains 0
+set stitched 0
+for {set k 0} {$k < 64} {incr k} {
+  set in_bterm [$block findBTerm "in_data\[$k\]"]
+  if {$in_bterm eq "NULL"} break
+  set net [$in_bterm getNet]
+  if {![dict exists $scan_input [$net getName]]} continue
+  set heads [dict get $scan_input [$net getName]]
+  if {[llength $heads] != 1} { fail "in_data\[$k\] feeds [llength $heads] chain heads"; continue }
+  incr chains
+  set inst [lindex $heads 0]
+  set domain [lindex [clock_source [$inst findITerm CLK]] 0]
+  set length 0
+  set visited [dict create]
+  while {1} {
+    incr length
+    dict set visited [$inst getName] 1
+    set this_domain [lindex [clock_source [$inst findITerm CLK]] 0]
+    if {$this_domain ne $domain} { fail "chain $k mixes $domain and $this_domain at [$inst getName]" }
+    set q [[$inst findITerm Q] getNet]
+    set next ""
+    foreach net [buffered_nets $q] {
+      if {[dict exists $scan_input [$net getName]]} { set next [lindex [dict get $scan_input [$net getName]] 0] }
+    }
+    if {$next eq "" || [dict exists $visited [$next getName]]} break
+    set inst $next
+  }
+  incr stitched $length
+  if {[is_first_sync_stage $inst]} { fail "chain $k ends on the first synchronizer stage [$inst getName]" }
+  set out_mux [find_scan_out_mux [$block findBTerm "out_data\[$k\]"]]
+  if {$out_mux eq "" || [[$out_mux findITerm A1] getNet] ni [buffered_nets [[$inst findITerm Q] getNet]]} {
+    fail "chain $k does not end on the scan output of out_data\[$k\]"
+  }
+  puts [format "rule: chain %2d %-9s %5d flops" $k $domain $length]
+}
+set total [llength [scan_flops]]
+puts "rule: $chains chains hold $stitched of $total scan flops"
+if {$chains == 0 || $chains > $::scan(max_chains)} { fail "$chains scan chains, allowed 1 to $::scan(max_chains)" }
+if {$stitched != $total} { fail "[expr {$total - $stitched}] scan flops are on no chain" }
+
+puts "rule: $failures failures"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,90 @@
+{
+  "top": "kx_chip",
+  "files": [
+    "rtl/kx_benes_plane.sv",
+    "rtl/kx_clock_gate.sv",
+    "rtl/kx_conn_ctrl.sv",
+    "rtl/kx_egress_ctrl.sv",
+    "rtl/kx_fabric.sv",
+    "rtl/kx_ingress_ctrl.sv",
+    "rtl/kx_line_rx.sv",
+    "rtl/kx_line_tx.sv",
+    "rtl/kx_path_test.sv",
+    "rtl/kx_regs.sv",
+    "rtl/kx_reset_sync.sv",
+    "rtl/kx_route_search.sv",
+    "rtl/kx_scan_out.sv",
+    "rtl/kx_spi_slave.sv",
+    "rtl/kx_sram_512x16.sv",
+    "rtl/kx_sram_512x64.sv",
+    "rtl/kx_sync.sv",
+    "rtl/kx_timing.sv",
+    "rtl/kx_pad_in.sv",
+    "rtl/kx_pad_iovdd.sv",
+    "rtl/kx_pad_iovss.sv",
+    "rtl/kx_pad_out.sv",
+    "rtl/kx_pad_out_4ma.sv",
+    "rtl/kx_pad_tri.sv",
+    "rtl/kx_pad_vdd.sv",
+    "rtl/kx_pad_vss.sv",
+    "rtl/kx_core.sv",
+    "rtl/kx_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.5734,
+      "target_ns": 8.5734
+    },
+    {
+      "port": "line_clk",
+      "period_ns": 25.7202,
+      "target_ns": 25.7202
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 200.0,
+      "target_ns": 200.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kx_chip_tb",
+    "files": [
+      "model/kx_model.sv",
+      "tb/kx_chip_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kx_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/kx_chip/config.mk",
+    "sdc": [
+      "constraints/kx_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -195,8 +195,9 @@ module kx_timing (
     end else begin
       locked <= locked_next;
       align_err <= (state == RUN) && !line_reset && rx_pop && rx_flag && !flag_in_place;
+      // Count columns from the flag that locks the stream; a later flag only checks the alignment
       if (rx_pop) begin
-        if (rx_flag) begin
+        if (rx_flag && !locked) begin
           rx_column <= 9'd1;
         end else begin
           rx_column <= (rx_column == 9'd269) ? 9'd0 : rx_column + 9'd1;
@@ -205,7 +206,7 @@ module kx_timing (
     end
   end
 
-  assign ingress_write = rx_pop && locked && !rx_flag && (rx_column >= 9'd18);
+  assign ingress_write = rx_pop && locked && (rx_column >= 9'd18);
   assign ingress_column = rx_column[7:0] - 8'd18;
 
   // Sample port enables at row boundaries

@@ -1,0 +1,45 @@
+Kaolinite-DXC floorplan, clocking and power
+===========================================
+
+The floorplan follows the datapath. Arriving rows enter on the west edge and are stored in the ingress banks beside their pads, bytes cross the fabric in the middle of the core, and the egress banks on the east edge hold them until they leave. The connection banks, which steer every slot, sit at both short ends, and their fields travel north and south through the middle column. The figures below come from the flow run ``place-6`` (runs/place-2.rst) and the top floorplan ``chip-1`` (runs/chip-1.rst), with ``PATH_UNITS`` = 3.
+
+Die and partition
+-----------------
+
+The package is a 100-lead quad flat pack and the die carries 96 pads. The east edge is the longest row: 41 pads of 80 um and 12 fillers of 2 um (one on each side of every I/O supply pad, whose metal must not abut a neighbour) make 3,304 um. Each end adds a ring section of 320 um (a 180 um corner pad, a 70 um bond pad and 70 um for the seal ring), so the die is 3,944 um from south to north. The partition fills the inside of the ring less a 30 um gap for the core ring, which gives 3,234 um.
+
+The short edge is the smallest that holds the partition. At 52% utilization the cells (324,446 um2 after synthesis and scan replacement) and the SRAMs (962,884 um2) need a core 770 um wide. The connection banks need more: 784.48 um of macro, a 10 um halo and a 40 um side channel on each side make 884.5 um. The bank width therefore sets the core, and the partition outline is 910 x 3,234 um, at 45.5% utilization after placement. With the ring, the die is 1,610 x 3,944 um, an aspect ratio of 2.45:1.
+
+The requirement asks for about 3:1. A die of 3,944 um at 3:1 is 1,315 um wide, which leaves a core of about 600 um inside the ring, narrower than one connection bank. The pad count fixes the long edge and the banks fix the short one, so the ratio stays at 2.45:1. The die area is fixed at RTL freeze from the synthesized area.
+
+Macro placement
+---------------
+
+All SRAMs keep their Metal4 supply pins running north to south (orientation R0 or MX only), so the Metal5 straps of the grid cross them. Each bank's pin edge faces the logic it serves.
+
+- Connection banks 0 and 1 are stacked at the south end, and 2 and 3 at the north end, centred across the core. The outer bank stands 50 um off the short edge, which leaves a channel for the short-edge pins, and the two banks of a stack are 50 um apart. Beside the banks, side channels of about 52 um carry the connection fields, the clock trunk and the short-edge signals past the inner bank. Banks 0 and 1 are mirrored (MX) so that their pins face north, towards the middle.
+- Ingress banks 0 to 3 stand 60 um in from the west edge, and egress banks 0 to 3 60 um in from the east edge, each centred on the pads of its port pair where the stacks allow. The lower two face north and the upper two face south.
+- The fabric, the route search, ``kx_timing`` and ``kx_regs`` are placed by the tool in the middle column, and ``kx_line_rx`` and ``kx_line_tx`` along the west and east edges between the SRAMs. The farthest bank pair is about 1.3 mm from the fabric.
+
+No partition pin faces an SRAM edge, since the SRAMs block Metal1 to Metal4. Pins are placed from the pad table (flow/pads.tsv), opposite their pads and in the same order, so the two levels always agree. The west and east pins use Metal3 and the north and south pins Metal2. Signals are routed on Metal1 to Metal5, and a route over an SRAM uses Metal5 between the straps.
+
+The project's floorplan check (scripts/check_floorplan.tcl, run in CI) holds the placed partition to these rules: utilization, halos and channel widths, macro orientation, pin edges and order against the pad table, no pin in front of an SRAM, scan chains and routing layers.
+
+Timing budget of the hops
+-------------------------
+
+The pipeline of the specification has no spare stage, so three one-cycle hops cross the core: from the connection banks' pin registers to the ingress bank addresses (T+1 to T+2), through the fabric (T+4 to T+5) and from the fabric's output register to the egress banks (T+5 to T+6). Each has one 8.5734 ns cycle less 0.26 ns of uncertainty and the 5% derates, for about 1.3 mm of wire and a few gates. An SRAM's read path leaves about 1 ns at the slow corner (6.48 ns access), so every read data bus is registered at the macro's pins. The floorplan note of the measured connection-to-write latency and its slack for each bank pair is made from the routed database.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge, ``line_clk`` at the middle of the west edge and ``spi_sclk`` on the south edge. Each has its own tree. Every SRAM is clocked from the same branch as its capture registers, since the read path leaves little margin for skew. The ingress and egress controllers of bank pair k and their two SRAMs hang below the pair's clock gate (``u_pair_gate_k``), which is the only clock gating in the design. The fanout limit of 8 in the cell library binds the tree as well as the logic.
+
+``clk`` and ``line_clk`` share a board reference but have an unknown phase, so they are timed as unrelated, and every crossing between them, or from ``spi_sclk``, is an asynchronous FIFO, a held word with a synchronized toggle, or a two-flop synchronizer. Each crossing is bounded with a maximum delay of at most 8.5 ns in the constraints.
+
+Power
+-----
+
+In ``kx_core`` the grid has Metal1 rails on every row, Metal5 straps (2.2 um, centred between rails, at a 75.6 um pitch) and TopMetal1 straps, with the supply pins on TopMetal1. Metal5 stripes cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of every SRAM. In ``kx_chip`` an 8 um core ring and 10 um TopMetal2 straps at 100 um join the partition's TopMetal1 pins, and the ring is fed by the 12 core supply pads. The ring is TopMetal2 on its north and south sides and TopMetal1 on its east and west sides, since each side is drawn in its layer's preferred direction. The 8 I/O supply pads stand beside the egress outputs, one pair after each group of eight, where all 32 outputs switch together.
+
+The static IR-drop budget of 3% is shared between the levels, since their drops add: 2.0% for ``kx_core`` and 1.0% for ``kx_chip``.

@@ -63,7 +63,17 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_chip",
+      "+test=reset_line +phase_ps=7100",
+      "+test=reset_core +phase_ps=9700",
+      "+test=spi_abort",
+      "+test=requests",
+      "+test=disconnect",
+      "+test=parity",
+      "+test=port_enable +phase_ps=12860",
+      "+test=test_mode",
+      "+test=align +phase_ps=20000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1357 @@
+// Kaolinite-DXC chip testbench
+
+`timescale 1ns/1ps
+
+module kx_chip_tb;
+  import kx_model::*;
+
+  // register map
+  localparam bit [6:0] ADDR_ID = 7'h00;
+  localparam bit [6:0] ADDR_CTRL = 7'h01;
+  localparam bit [6:0] ADDR_PORT_EN = 7'h02;
+  localparam bit [6:0] ADDR_STATUS = 7'h03;
+  localparam bit [6:0] ADDR_IRQ_EN = 7'h04;
+  localparam bit [6:0] ADDR_REQUEST = 7'h05;
+  localparam bit [6:0] ADDR_RESULT = 7'h06;
+  localparam bit [6:0] ADDR_PARITY_SLOT = 7'h07;
+  localparam bit [6:0] ADDR_DIAG_SEL = 7'h08;
+  localparam bit [6:0] ADDR_DIAG_LO = 7'h09;
+  localparam bit [6:0] ADDR_DIAG_HI = 7'h0A;
+
+  localparam int STATUS_INIT = 0;
+  localparam int STATUS_BUSY = 1;
+  localparam int STATUS_DONE = 2;
+  localparam int STATUS_REFUSED_BUSY = 3;
+  localparam int STATUS_REFUSED_INIT = 4;
+  localparam int STATUS_PARITY = 5;
+  localparam int STATUS_ALIGN = 6;
+
+  localparam bit [31:0] CTRL_LINE_RESET = 32'h01;
+  localparam bit [31:0] CTRL_CORE_RESET = 32'h02;
+  localparam bit [31:0] CTRL_PARITY_INJECT = 32'h10;
+
+  localparam real SPI_PERIOD = 200.0;
+  localparam real INPUT_DELAY = 5.0;
+  localparam real OUTPUT_SAMPLE = 15.0;
+
+  // estimated core cycles from the sampling edge of an in_fp to the start of core row 0
+  localparam int CORE_LAG = 12;
+
+  // margin in core cycles around every estimated time inside the core
+  localparam int MARGIN = 24;
+
+  localparam int RING = 16384;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // pins
+  logic [31:0] in_data = '0;
+  logic line_clk = 1'b0;
+  logic in_fp = 1'b0;
+  wire [31:0] out_data;
+  wire out_fp;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  wire irq_n;
+
+  kx_chip dut (
+    .in_data(in_data),
+    .line_clk(line_clk),
+    .in_fp(in_fp),
+    .out_data(out_data),
+    .out_fp(out_fp),
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq_n(irq_n)
+  );
+
+  // run settings
+  string test_name = "workload";
+  real period_ns = 8.5734;
+  int phase_ps = 0;
+  int seed = 1;
+
+  kx_table table_model;
+  kx_egress egress_model;
+
+  int errors = 0;
+  int printed = 0;
+
+  task automatic fail(string text);
+    errors++;
+    if (printed < 40) begin
+      printed++;
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+    end
+  endtask
+
+  // clocks: line_clk toggles on every third clk edge, delayed by the phase
+  logic line_level = 1'b0;
+
+  function automatic void read_settings();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("phase_ps=%d", phase_ps));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+  endfunction
+
+  initial begin : clocks
+    int half_count;
+    real phase_ns;
+    read_settings();
+    phase_ns = phase_ps / 1000.0;
+    half_count = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      half_count++;
+      if (half_count % 3 == 0) begin
+        line_level = ~line_level;
+        fork
+          begin
+            automatic logic level = line_level;
+            #(phase_ns);
+            line_clk = level;
+          end
+        join_none
+      end
+    end
+  end
+
+  // time base
+  realtime first_line_edge = 0;
+  real line_period = 0;
+  real clk_period = 0;
+  longint stream_edge = 2000;
+  realtime core_origin = 0;
+
+  function automatic real cycle_at(realtime t);
+    return (t - core_origin) / clk_period;
+  endfunction
+
+  function automatic realtime time_of_cycle(real c);
+    return core_origin + c * clk_period;
+  endfunction
+
+  function automatic longint now_cycle();
+    return longint'($floor(cycle_at($realtime)));
+  endfunction
+
+  function automatic longint row_of_cycle(real c);
+    return longint'($floor(c / ROW_CYCLES));
+  endfunction
+
+  task automatic wait_cycle(real c);
+    realtime target;
+    target = time_of_cycle(c);
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  task automatic wait_until(realtime t);
+    if (t < $realtime)
+      fail($sformatf("testbench scheduled an event %0.1f ns in the past", $realtime - t));
+    else
+      #(t - $realtime);
+  endtask
+
+  task automatic wait_clocks(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_rows(real rows);
+    #(rows * ROW_CYCLES * clk_period);
+  endtask
+
+  // wait until lead ns before the next time that core row cycle x is reached
+  task automatic wait_row_cycle(int x, real lead);
+    real target;
+    longint row;
+    row = row_of_cycle(cycle_at($realtime + lead));
+    target = row * ROW_CYCLES + x;
+    if (time_of_cycle(target) - lead < $realtime)
+      target += ROW_CYCLES;
+    #(time_of_cycle(target) - lead - $realtime);
+  endtask
+
+  // ingress stream: nibble k is driven after edge stream_edge+k and sampled at the next edge
+  longint drive_edge = -1;
+  longint stray_fp_edge = -1;
+
+  always @(posedge line_clk) begin
+    longint k;
+    longint row;
+    int column;
+    bit [7:0] value;
+    drive_edge++;
+    if (drive_edge == 0)
+      first_line_edge = $realtime;
+    if (drive_edge == 1) begin
+      line_period = $realtime - first_line_edge;
+      clk_period = line_period / 3.0;
+      core_origin = first_line_edge + (stream_edge + 1) * line_period + CORE_LAG * clk_period;
+    end
+    #(INPUT_DELAY);
+    k = drive_edge - stream_edge;
+    if (k < 0) begin
+      in_data <= '0;
+      in_fp <= 1'b0;
+    end else begin
+      row = k / ROW_LINE_CLOCKS;
+      column = int'((k % ROW_LINE_CLOCKS) / 2);
+      in_fp <= (k % FRAME_LINE_CLOCKS) == 0 || drive_edge == stray_fp_edge;
+      for (int port = 0; port < PORTS; port++) begin
+        value = line_byte(seed, row, port, column);
+        in_data[4 * port +: 4] <= (k % 2 == 0) ? value[7:4] : value[3:0];
+      end
+    end
+  end
+
+  // output capture, frame pulse tracking and idle checks
+  bit [31:0] ring_data [RING];
+  bit ring_fp [RING];
+  int ring_epoch [RING];
+  bit ring_valid [RING];
+  longint capture_edge = -1;
+  int epoch = 0;
+  bit synced = 1'b0;
+  int sync_epoch = -1;
+  longint next_fp_edge = 0;
+  longint fp_edge [longint];
+  int fp_epoch [longint];
+  int fp_extra_max = -1;
+  realtime idle_from = NEVER;
+  realtime idle_to = 0;
+
+  // stop trusting the output until the next out_fp
+  function automatic void break_sync();
+    epoch++;
+    synced = 1'b0;
+  endfunction
+
+  always @(posedge line_clk) begin
+    longint e;
+    int index;
+    longint relative;
+    longint frame;
+    longint extra;
+    capture_edge++;
+    e = capture_edge;
+    #(OUTPUT_SAMPLE);
+    index = int'(e % RING);
+    ring_data[index] = out_data;
+    ring_fp[index] = out_fp;
+    ring_epoch[index] = epoch;
+    ring_valid[index] = !test_mode;
+    if ($realtime >= idle_from && $realtime <= idle_to && !test_mode)
+      if (out_data != 32'hFFFF_FFFF || out_fp != 1'b0)
+        fail($sformatf("transmitter not idle: out_data %08x out_fp %0d", out_data, out_fp));
+    if (out_fp == 1'b1) begin
+      relative = e - (stream_edge + 1) - 2 * ROW_LINE_CLOCKS;
+      frame = (relative >= 0) ? relative / FRAME_LINE_CLOCKS : -1;
+      extra = relative - frame * FRAME_LINE_CLOCKS;
+      if (synced && sync_epoch == epoch && e != next_fp_edge)
+        fail($sformatf("out_fp at line edge %0d, expected at %0d", e, next_fp_edge));
+      if (frame < 0 || extra > 24) begin
+        fail($sformatf("out_fp at line edge %0d is not 1080 to 1104 line clocks after an in_fp", e));
+      end else begin
+        fp_edge[frame] = e;
+        fp_epoch[frame] = epoch;
+        if (!synced || sync_epoch != epoch)
+          $display("%0.1f ns: out_fp of frame %0d, %0d line clocks beyond two rows", $realtime, frame, extra);
+        synced = 1'b1;
+        sync_epoch = epoch;
+        next_fp_edge = e + FRAME_LINE_CLOCKS;
+        if (extra > fp_extra_max)
+          fp_extra_max = int'(extra);
+      end
+    end else if (synced && sync_epoch == epoch && e == next_fp_edge) begin
+      fail($sformatf("out_fp missing at line edge %0d", e));
+      synced = 1'b0;
+    end
+  end
+
+  // what the bench knows about each core row
+  typedef struct {
+    bit [7:0] value;
+    longint early;
+    longint late;
+  } enable_event_t;
+
+  typedef struct {
+    longint first_row;
+    longint broken;
+  } lock_t;
+
+  enable_event_t enable_events [$];
+  lock_t locks [$];
+  realtime test_mode_from = NEVER;
+  realtime test_mode_to = 0;
+
+  function automatic void enable_change(bit [7:0] value, realtime t, int spread);
+    enable_event_t change;
+    change.value = value;
+    change.early = longint'($floor(cycle_at(t)));
+    change.late = change.early + spread;
+    enable_events.push_back(change);
+  endfunction
+
+  function automatic void lock_begin(longint row);
+    lock_t lock;
+    lock.first_row = row;
+    lock.broken = NEVER;
+    locks.push_back(lock);
+  endfunction
+
+  function automatic void lock_break(realtime t);
+    if (locks.size() > 0 && locks[locks.size() - 1].broken == NEVER)
+      locks[locks.size() - 1].broken = longint'($floor(cycle_at(t)));
+  endfunction
+
+  // first frame start row whose in_fp is sampled after time t plus a margin in core cycles
+  function automatic longint next_frame_row(realtime t, int margin);
+    longint row;
+    row = row_of_cycle(cycle_at(t) + margin + ROW_CYCLES - 1);
+    while (row % FRAME_ROWS != 0)
+      row++;
+    return row;
+  endfunction
+
+  function automatic kx_egress::row_info_t row_info(longint q);
+    kx_egress::row_info_t info;
+    longint boundary;
+    bit [7:0] current;
+    bit [7:0] all_values;
+    bit [7:0] any_value;
+    boundary = q * ROW_CYCLES;
+    current = '0;
+    foreach (enable_events[n])
+      if (enable_events[n].late + MARGIN < boundary)
+        current = enable_events[n].value;
+    all_values = current;
+    any_value = current;
+    foreach (enable_events[n])
+      if (enable_events[n].late + MARGIN >= boundary && enable_events[n].early - MARGIN <= boundary) begin
+        all_values &= enable_events[n].value;
+        any_value |= enable_events[n].value;
+      end
+    info.enable_sure = all_values;
+    info.enable_maybe = any_value;
+    info.locked_sure = 1'b0;
+    info.locked_maybe = 1'b0;
+    foreach (locks[n]) begin
+      if (q >= locks[n].first_row && (q + 1) * ROW_CYCLES + MARGIN <= locks[n].broken)
+        info.locked_sure = 1'b1;
+      if (q >= locks[n].first_row && q * ROW_CYCLES - MARGIN < locks[n].broken)
+        info.locked_maybe = 1'b1;
+    end
+    info.test_mode = time_of_cycle(boundary + ROW_CYCLES) >= test_mode_from && time_of_cycle(boundary) <= test_mode_to;
+    return info;
+  endfunction
+
+  // row checks, four rows behind the core so that every event of a row is known
+  bit checked [longint];
+  longint checked_bytes [longint];
+  int rows_checked = 0;
+  int mismatches_shown = 0;
+
+  task automatic check_row(longint r);
+    longint frame;
+    longint start;
+    int index;
+    bit [7:0] seen;
+    byte_set_t allowed;
+    if (r < 0 || !egress_model.row_ready(r))
+      return;
+    frame = r / FRAME_ROWS;
+    if (!fp_edge.exists(frame))
+      return;
+    start = fp_edge[frame] + ROW_LINE_CLOCKS * (r % FRAME_ROWS);
+    if (start + ROW_LINE_CLOCKS - 1 > capture_edge || capture_edge - start >= RING - 8)
+      return;
+    for (longint e = start; e < start + ROW_LINE_CLOCKS; e++) begin
+      index = int'(e % RING);
+      if (ring_epoch[index] != fp_epoch[frame] || !ring_valid[index])
+        return;
+    end
+    for (int c = 0; c < ROW_COLUMNS; c++) begin
+      for (int j = 0; j < PORTS; j++) begin
+        seen[7:4] = ring_data[int'((start + 2 * c) % RING)][4 * j +: 4];
+        seen[3:0] = ring_data[int'((start + 2 * c + 1) % RING)][4 * j +: 4];
+        allowed = egress_model.expected(r, j, c);
+        if (!allowed[seen]) begin
+          if (mismatches_shown < 24) begin
+            mismatches_shown++;
+            fail($sformatf("row %0d (frame row %0d) port %0d column %0d: seen %02x, expected %s",
+                           r, r % FRAME_ROWS, j, c, seen, set_text(allowed)));
+          end else begin
+            errors++;
+          end
+        end
+      end
+    end
+    checked[r] = 1'b1;
+    checked_bytes[r] = ROW_COLUMNS;
+    rows_checked++;
+  endtask
+
+  initial begin : rows
+    longint q;
+    wait (clk_period > 0);
+    for (longint n = -12; n < 0; n++)
+      egress_model.set_row(n, row_info(n));
+    q = 0;
+    forever begin
+      wait_cycle(q * ROW_CYCLES + 60);
+      egress_model.set_row(q - 1, row_info(q - 1));
+      egress_model.run_pass(q - 4);
+      check_row(q - 5);
+      q++;
+    end
+  end
+
+  // SPI master, mode 0
+  realtime spi_last_rise;
+  bit spi_break_on_last = 1'b0;
+
+  task automatic spi_transfer(input bit [47:0] bits, input int count, input int abort_after, output bit [47:0] received);
+    received = '0;
+    spi_mosi = bits[47];
+    spi_cs_n = 1'b0;
+    #(SPI_PERIOD / 2.0);
+    for (int n = 0; n < count; n++) begin
+      if (n == abort_after)
+        break;
+      spi_sclk = 1'b1;
+      received[47 - n] = spi_miso;
+      spi_last_rise = $realtime;
+      if (n == count - 1 && spi_break_on_last)
+        break_sync();
+      #(SPI_PERIOD / 2.0);
+      spi_sclk = 1'b0;
+      #(SPI_PERIOD * 0.1);
+      if (n < 47)
+        spi_mosi = bits[46 - n];
+      #(SPI_PERIOD * 0.4);
+    end
+    spi_cs_n = 1'b1;
+    spi_break_on_last = 1'b0;
+    #(SPI_PERIOD);
+  endtask
+
+  task automatic spi_write(bit [6:0] address, bit [31:0] data);
+    bit [47:0] received;
+    spi_transfer({1'b1, address, data, 8'h00}, 40, -1, received);
+  endtask
+
+  task automatic spi_read(bit [6:0] address, output bit [31:0] data);
+    bit [47:0] received;
+    spi_transfer({1'b0, address, 40'h0}, 48, -1, received);
+    data = received[31:0];
+    if (received[39:32] != 8'h00)
+      fail($sformatf("read of register %02x: turnaround bits %02x, expected 00", address, received[39:32]));
+  endtask
+
+  task automatic expect_register(bit [6:0] address, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    spi_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %02x reads %08x, expected %08x under mask %08x", what, address, data, value, mask));
+  endtask
+
+  // writes whose 40th rising edge lands near row cycle x
+  task automatic spi_write_at(bit [6:0] address, bit [31:0] data, int x);
+    wait_row_cycle(x, SPI_PERIOD * 39.5);
+    spi_write(address, data);
+  endtask
+
+  task automatic set_port_enable(bit [7:0] value);
+    spi_write_at(ADDR_PORT_EN, {24'h0, value}, 800);
+    enable_change(value, spi_last_rise, 16);
+  endtask
+
+  // route requests
+  int path_units = 3;
+  real request_rows_max = 0;
+  bit parity_inject = 1'b0;
+  bit parity_expected = 1'b0;
+  // the scan start advances one slot per slot period, gap included, so
+  // START = (slot periods + scan_offset) mod 504 once the offset is known
+  int scan_offset = -1;
+
+  // slot periods (540 a row) from core row 0 to time t
+  function automatic longint slot_period_at(realtime t);
+    return longint'($floor(cycle_at(t) / 3.0));
+  endfunction
+
+  realtime irq_fall;
+
+  always @(negedge irq_n)
+    irq_fall = $realtime;
+
+  task automatic wait_irq(real limit_cycles, output bit seen);
+    realtime deadline;
+    deadline = $realtime + limit_cycles * clk_period;
+    while (irq_n != 1'b0 && $realtime < deadline)
+      @(posedge clk);
+    seen = irq_n == 1'b0;
+  endtask
+
+  task automatic clear_status(bit [31:0] bits);
+    spi_write(ADDR_STATUS, bits);
+    wait_clocks(16);
+  endtask
+
+  // check a finished request against the model and record what it wrote
+  task automatic finish_request(request_t r, realtime started, realtime ended, bit [31:0] value, output result_t result);
+    result_t predicted;
+    bit [3:0] changed;
+    bit [3:0] touched;
+    longint done_cycle;
+    string name;
+    string problem;
+    result = result_from_register(value);
+    name = $sformatf("%s %0d/%0d to %0d/%0d", r.disconnect ? "disconnect" : "connect",
+                     r.in_port, r.in_column, r.out_port, r.out_column);
+    done_cycle = longint'($floor(cycle_at(ended)));
+    $display("%0.1f ns: %s from slot %0d: %s in slot %0d plane %0d path %0d%0d, done %0d cycles after the fabric read of that slot",
+             $realtime, name, result.start, code_name(result.code), result.slot, result.plane, result.c0, result.c1,
+             (done_cycle - 3 * result.slot + 100 * ROW_CYCLES) % ROW_CYCLES);
+    if (r.in_column > 251 || r.out_column > 251)
+      predicted = table_model.search(r, 0);
+    else
+      predicted = table_model.search(r, result.start);
+    if (result.code != predicted.code) begin
+      fail($sformatf("%s: RESULT %08x code %s, expected %s", name, value, code_name(result.code), code_name(predicted.code)));
+      return;
+    end
+    if (result.code != CODE_RANGE && result.start >= SLOTS)
+      fail($sformatf("%s: RESULT.START %0d", name, result.start));
+    if (result.slot != predicted.slot || result.c0 != predicted.c0 || result.c1 != predicted.c1 ||
+        (result.plane != predicted.plane && !(r.disconnect && result.plane == 0)))
+      fail($sformatf("%s from slot %0d: slot %0d plane %0d path %0d%0d, expected slot %0d plane %0d path %0d%0d",
+                     name, result.start, result.slot, result.plane, result.c0, result.c1,
+                     predicted.slot, predicted.plane, predicted.c0, predicted.c1));
+    if (result.code == CODE_RANGE && value[17:4] != 0)
+      fail($sformatf("%s: RANGE with SLOT, PLANE or PATH set (%08x)", name, value));
+    if (predicted.code != CODE_OK)
+      return;
+    changed = table_model.write_back(r, predicted, parity_inject, touched);
+    problem = word_problem(table_model.word[predicted.slot]);
+    if (problem != "")
+      fail($sformatf("model word of slot %0d: %s", predicted.slot, problem));
+
+    egress_model.add_change(predicted.slot, table_model.word[predicted.slot], done_cycle - 70 - MARGIN, done_cycle + MARGIN);
+    if (r.disconnect)
+      egress_model.add_fill(r.out_port, r.out_column, done_cycle - 70 - MARGIN, done_cycle + MARGIN);
+  endtask
+
+  // one request from the REQUEST write to the cleared DONE
+  task automatic request(request_t r, bit [3:0] expected_code, output result_t result);
+    realtime started;
+    realtime ended;
+    real limit;
+    real rows;
+    bit seen;
+    bit [31:0] value;
+    bit range;
+    range = r.in_column > 251 || r.out_column > 251;
+    if (irq_n != 1'b1)
+      fail("irq_n low before a request");
+    spi_write(ADDR_REQUEST, request_word(r));
+    started = spi_last_rise;
+    limit = range ? 64 : 4536.0 / path_units + 30 + 16;
+    wait_irq(limit, seen);
+    if (!seen) begin
+      fail($sformatf("request %08x: no DONE interrupt within %0.0f cycles", request_word(r), limit));
+      wait_irq(3 * ROW_CYCLES, seen);
+    end
+    ended = irq_fall;
+    rows = (ended - started) / (ROW_CYCLES * clk_period);
+    if (!range && rows > request_rows_max)
+      request_rows_max = rows;
+    spi_read(ADDR_RESULT, value);
+    finish_request(r, started, ended, value, result);
+    if (result.code != expected_code)
+      fail($sformatf("request %08x: code %s, the test expects %s", request_word(r), code_name(result.code), code_name(expected_code)));
+    if (result.code != CODE_RANGE && result.start < SLOTS)
+      scan_offset = int'((longint'(result.start) - slot_period_at(started) + 1000 * SLOTS) % SLOTS);
+    clear_status(32'h1 << STATUS_DONE);
+    if (irq_n != 1'b1)
+      fail("irq_n stays low after DONE was cleared");
+  endtask
+
+  // a request whose scan starts near the given slot
+  task automatic request_at(request_t r, int target, bit [3:0] expected_code, output result_t result);
+    real lead;
+    longint period;
+    lead = SPI_PERIOD * 39.5;
+    if (scan_offset >= 0) begin
+      period = slot_period_at($realtime + lead) + 1;
+      while ((period + scan_offset) % SLOTS != target)
+        period++;
+      wait_until(time_of_cycle(3 * period + 1) - lead);
+    end
+    request(r, expected_code, result);
+  endtask
+
+  // a request whose REQUEST write ends in the given slot period of a row
+  task automatic request_in_period(request_t r, int position, bit [3:0] expected_code, output result_t result);
+    wait_row_cycle(3 * position + 1, SPI_PERIOD * 39.5);
+    request(r, expected_code, result);
+  endtask
+
+  function automatic request_t connect_request(int i, int ci, int j, int cj);
+    request_t r;
+    r.disconnect = 1'b0;
+    r.in_port = 3'(i);
+    r.in_column = 8'(ci);
+    r.out_port = 3'(j);
+    r.out_column = 8'(cj);
+    return r;
+  endfunction
+
+  function automatic request_t disconnect_request(int j, int cj);
+    request_t r;
+    r = connect_request(0, 0, j, cj);
+    r.disconnect = 1'b1;
+    return r;
+  endfunction
+
+  task automatic connect(int i, int ci, int j, int cj, output result_t result);
+    request(connect_request(i, ci, j, cj), CODE_OK, result);
+  endtask
+
+  // compare all four slices of a slot with the model
+  task automatic check_diagnostic(int slot, bit [3:0] either_parity);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] expected;
+    bit [63:0] seen;
+    bit [63:0] mask;
+    for (int k = 0; k < SLICES; k++) begin
+      spi_write(ADDR_DIAG_SEL, {20'h0, 2'(k), 1'b0, 9'(slot)});
+      spi_read(ADDR_DIAG_LO, low);
+      spi_read(ADDR_DIAG_HI, high);
+      seen = {high, low};
+      expected = table_model.word[slot][64 * k +: 64];
+      mask = either_parity[k] ? 64'h1FFF_FFFF_FFFF_FFFF : '1;
+      if ((seen & mask) != (expected & mask))
+        fail($sformatf("DIAG slot %0d slice %0d: %016x, expected %016x", slot, k, seen, expected));
+    end
+  endtask
+
+  // reset and the first transfers after it
+  realtime released;
+
+  task automatic chip_reset(int low_cycles, bit [31:0] irq_enable);
+    rst_n = 1'b0;
+    break_sync();
+    lock_break($realtime);
+    enable_change(8'h00, $realtime, 0);
+    egress_model.add_reset(longint'($floor(cycle_at($realtime))));
+    table_model.clear();
+    parity_inject = 1'b0;
+    idle_from = $realtime + 3 * line_period;
+    idle_to = $realtime + low_cycles * clk_period + 3000 * clk_period;
+    wait_clocks(low_cycles);
+    #(1.3);
+    rst_n = 1'b1;
+    released = $realtime;
+
+    // start the first transfer in the first SPI period after the release
+    #(SPI_PERIOD * 0.2);
+    spi_write(ADDR_IRQ_EN, irq_enable);
+    expect_register(ADDR_IRQ_EN, '1, irq_enable, "IRQ_EN after the first write after reset");
+  endtask
+
+  task automatic wait_init_done(int limit_rows);
+    bit [31:0] status;
+    realtime deadline;
+    deadline = $realtime + limit_rows * ROW_CYCLES * clk_period;
+    do begin
+      spi_read(ADDR_STATUS, status);
+      if ($realtime > deadline) begin
+        fail("STATUS.INIT stays 1");
+        return;
+      end
+    end while (status[STATUS_INIT]);
+  endtask
+
+  task automatic start_run(bit refused_first);
+    bit [31:0] value;
+    table_model = new();
+    egress_model = new(seed);
+    wait (clk_period > 0);
+    wait_clocks(8);
+    if (refused_first) begin
+
+      // a request while initializing is refused
+      chip_reset(12, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_REFUSED_INIT));
+      spi_write(ADDR_REQUEST, request_word(connect_request(0, 1, 2, 3)));
+      wait_clocks(20);
+      if (irq_n != 1'b0)
+        fail("irq_n high with REFUSED_INIT set and enabled");
+      expect_register(ADDR_STATUS, 32'h1F, (32'h1 << STATUS_INIT) | (32'h1 << STATUS_REFUSED_INIT), "request during initialization");
+      expect_register(ADDR_RESULT, '1, 32'h0, "RESULT after a refused request");
+      clear_status(32'h1 << STATUS_REFUSED_INIT);
+      if (irq_n != 1'b1)
+        fail("irq_n low after REFUSED_INIT was cleared");
+      spi_write(ADDR_IRQ_EN, 32'h1 << STATUS_DONE);
+    end else begin
+      chip_reset(12, 32'h1 << STATUS_DONE);
+      expect_register(ADDR_STATUS, 32'h7F, 32'h1 << STATUS_INIT, "STATUS after reset");
+    end
+    spi_read(ADDR_ID, value);
+    if (value[31:8] != 24'h4B5801 || value[3:0] < 1 || value[3:0] > 3 || value[7:4] != 0)
+      fail($sformatf("ID reads %08x", value));
+    else
+      path_units = value[3:0];
+    expect_register(ADDR_RESULT, '1, 32'h0, "RESULT after reset");
+    lock_begin(next_frame_row(released, 3300));
+  endtask
+
+  // every row in the range must have been checked
+  task automatic require_checked(longint first, longint last, string what);
+    int missing;
+    missing = 0;
+    for (longint r = first; r <= last; r++)
+      if (!checked.exists(r))
+        missing++;
+    if (missing > 0)
+      fail($sformatf("%s: %0d of the rows %0d to %0d were not checked", what, missing, first, last));
+  endtask
+
+  function automatic longint current_row();
+    return row_of_cycle(cycle_at($realtime));
+  endfunction
+
+  // let the row checks catch up with everything sent so far
+  task automatic drain(int rows);
+    wait_rows(rows + 6);
+  endtask
+
+  task automatic finish_run();
+    bit [31:0] status;
+    spi_read(ADDR_STATUS, status);
+    if (status[STATUS_ALIGN])
+      fail("STATUS.ALIGN is set");
+    if (status[STATUS_PARITY] != parity_expected)
+      fail($sformatf("STATUS.PARITY is %0d at the end of the run", status[STATUS_PARITY]));
+    $display("%0.1f ns: %0d rows checked, %0d errors", $realtime, rows_checked, errors);
+    if (rows_checked == 0)
+      fail("no egress row was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    #(4_000_000);
+    $display("BENCH FAIL watchdog: %s did not finish", test_name);
+    $finish;
+  end
+
+  // tests
+  initial begin : main
+    read_settings();
+    $display("kx_chip_tb: test %s, phase %0d ps, seed %0d", test_name, phase_ps, seed);
+    case (test_name)
+      "workload": test_workload();
+      "reset_chip": test_reset_chip();
+      "reset_line": test_reset_line();
+      "reset_core": test_reset_core();
+      "spi_abort": test_spi_abort();
+      "requests": test_requests();
+      "disconnect": test_disconnect();
+      "parity": test_parity();
+      "port_enable": test_port_enable();
+      "test_mode": test_test_mode();
+      "align": test_align();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Workload: one connect per port, then a full frame and the row 8 to row 0
+  // boundary with every byte of every port compared (R1, R8). The shared late
+  // slot reads early ingress columns long after the next row has arrived.
+  task automatic test_workload();
+    result_t result;
+    int outputs [PORTS] = '{1, 0, 3, 5, 6, 4, 7, 2};
+    int in_columns [PORTS] = '{251, 3, 150, 17, 90, 0, 45, 9};
+    int out_columns [PORTS] = '{5, 250, 100, 33, 7, 180, 251, 66};
+    longint frame;
+    longint bytes;
+    real cycles;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+
+    // learn where scans start from a request that writes nothing
+    request(disconnect_request(0, 0), CODE_NOT_CONNECTED, result);
+
+    // one connection per port, all scans from one late slot, so that they
+    // share it and two of them need plane 1
+    for (int i = 0; i < PORTS; i++)
+      request_at(connect_request(i, in_columns[i], outputs[i], out_columns[i]), 430, CODE_OK, result);
+
+    // check the first full frame after every connection carries
+    frame = (current_row() + 2 + FRAME_ROWS - 1) / FRAME_ROWS;
+    $display("%0.1f ns: connections made, checking frame %0d and the next row 0", $realtime, frame);
+    wait_cycle((FRAME_ROWS * (frame + 1) + 6) * ROW_CYCLES + 200);
+    require_checked(FRAME_ROWS * frame, FRAME_ROWS * frame + FRAME_ROWS, "workload frame");
+
+    // figures
+    bytes = 0;
+    for (longint r = FRAME_ROWS * frame; r < FRAME_ROWS * (frame + 1); r++)
+      if (checked.exists(r))
+        bytes += checked_bytes[r];
+    if (bytes > 0 && fp_edge.exists(frame) && fp_edge.exists(frame + 1)) begin
+      cycles = 3.0 * (fp_edge[frame + 1] - fp_edge[frame]);
+      $display("FIGURE cycles_per_byte %0.3f", cycles / bytes);
+    end else begin
+      fail("no complete frame for cycles_per_byte");
+    end
+    $display("FIGURE fp_extra_line_clocks %0d", fp_extra_max);
+    $display("FIGURE request_rows %0.3f", request_rows_max);
+    $display("FIGURE path_units %0d", path_units);
+  endtask
+
+  // Chip reset in mid-traffic. The first transfer after rst_n rises starts in
+  // the first SPI period and must take effect (R3).
+  task automatic test_reset_chip();
+    result_t result;
+    longint first_row;
+    longint reset_row;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    connect(0, 12, 5, 40, result);
+    connect(6, 200, 1, 3, result);
+    connect(3, 77, 3, 77, result);
+    first_row = current_row() + 2;
+    wait_rows(4);
+
+    // reset in the middle of a row
+    wait_row_cycle(700, 0);
+    #(3.7);
+    reset_row = current_row();
+    $display("%0.1f ns: rst_n asserted in row %0d", $realtime, reset_row);
+    chip_reset(20, 32'h1 << STATUS_DONE);
+    expect_register(ADDR_STATUS, 32'h7F, 32'h1 << STATUS_INIT, "STATUS after rst_n");
+    expect_register(ADDR_RESULT, '1, 32'h0, "RESULT after rst_n");
+    expect_register(ADDR_PORT_EN, '1, 32'h0, "PORT_EN after rst_n");
+    expect_register(ADDR_CTRL, '1, 32'h0, "CTRL after rst_n");
+    lock_begin(next_frame_row(released, 3300));
+    set_port_enable(8'hFF);
+    wait_init_done(30);
+
+    // old connections are gone, new ones carry
+    connect(2, 5, 7, 9, result);
+    connect(5, 40, 0, 12, result);
+    drain(4);
+    require_checked(first_row, reset_row - 3, "rows before rst_n");
+    require_checked(locks[locks.size() - 1].first_row, current_row() - 6, "rows after rst_n");
+  endtask
+
+  // Line soft reset in mid-traffic, released just before an in_fp; the
+  // connections stay and carry from that frame on (R2).
+  task automatic test_reset_line();
+    result_t result;
+    longint first_row;
+    longint reset_row;
+    longint lock_row;
+    realtime fp_time;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    connect(1, 0, 6, 251, result);
+    connect(4, 251, 2, 0, result);
+    connect(7, 128, 7, 64, result);
+    first_row = current_row() + 2;
+    wait_rows(3);
+
+    // hold the line side in reset from the middle of a row
+    spi_break_on_last = 1'b1;
+    spi_write_at(ADDR_CTRL, CTRL_LINE_RESET, 800);
+    reset_row = row_of_cycle(cycle_at(spi_last_rise));
+    $display("%0.1f ns: LINE_RESET set in row %0d", $realtime, reset_row);
+    lock_break(spi_last_rise);
+    idle_from = spi_last_rise + 60 * clk_period;
+    idle_to = NEVER;
+    expect_register(ADDR_PORT_EN, '1, 32'hFF, "PORT_EN during LINE_RESET");
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_INIT, 32'h0, "STATUS.INIT during LINE_RESET");
+    wait_rows(1.5);
+
+    // release 16 line clocks before the next in_fp is sampled
+    lock_row = next_frame_row($realtime + 1.2 * ROW_CYCLES * clk_period, 0);
+    fp_time = time_of_cycle(lock_row * ROW_CYCLES - CORE_LAG);
+    wait_until(fp_time - 16 * line_period - SPI_PERIOD * 39.5);
+    spi_write(ADDR_CTRL, 32'h0);
+    idle_to = spi_last_rise;
+    $display("%0.1f ns: LINE_RESET cleared, %0.1f line clocks before the in_fp of row %0d", $realtime,
+             (fp_time - spi_last_rise) / line_period, lock_row);
+    lock_begin(lock_row);
+    wait_rows(6);
+    connect(0, 33, 4, 44, result);
+    drain(3);
+    require_checked(first_row, reset_row - 3, "rows before LINE_RESET");
+    require_checked(lock_row, current_row() - 6, "rows after LINE_RESET");
+  endtask
+
+  // Core soft reset in mid-traffic during a request, released so that an
+  // in_fp arrives during initialization (R2). Every connection made before
+  // the reset must be gone and its column must send 0xFF.
+  task automatic test_reset_core();
+    result_t result;
+    longint first_row;
+    longint reset_row;
+    longint frame_row;
+    realtime started;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    connect(1, 30, 2, 31, result);
+    connect(4, 100, 6, 250, result);
+    connect(7, 0, 0, 0, result);
+    first_row = current_row() + 2;
+    wait_rows(3);
+
+    // a request that the reset abandons
+    spi_write(ADDR_REQUEST, request_word(connect_request(5, 5, 5, 5)));
+    started = spi_last_rise;
+    spi_break_on_last = 1'b1;
+    spi_write(ADDR_CTRL, CTRL_CORE_RESET);
+    if ((spi_last_rise - started) / clk_period > 4536 / path_units)
+      fail("CORE_RESET came after the request could have ended");
+    reset_row = row_of_cycle(cycle_at(spi_last_rise));
+    $display("%0.1f ns: CORE_RESET set in row %0d during a request", $realtime, reset_row);
+    lock_break(spi_last_rise);
+    egress_model.add_reset(longint'($floor(cycle_at(spi_last_rise))));
+    table_model.clear();
+    idle_from = spi_last_rise + 60 * clk_period;
+    idle_to = NEVER;
+    expect_register(ADDR_STATUS, 32'h7, 32'h1 << STATUS_INIT, "STATUS during CORE_RESET");
+    expect_register(ADDR_RESULT, '1, 32'h0, "RESULT during CORE_RESET");
+    expect_register(ADDR_PORT_EN, '1, 32'hFF, "PORT_EN during CORE_RESET");
+
+    // refused while in reset
+    spi_write(ADDR_REQUEST, request_word(connect_request(2, 2, 3, 3)));
+    expect_register(ADDR_STATUS, 32'h1F, (32'h1 << STATUS_INIT) | (32'h1 << STATUS_REFUSED_INIT), "request during CORE_RESET");
+    clear_status(32'h1 << STATUS_REFUSED_INIT);
+
+    // release one row before an in_fp
+    frame_row = next_frame_row($realtime + 2.5 * ROW_CYCLES * clk_period, 0);
+    wait_until(time_of_cycle((frame_row - 1) * ROW_CYCLES) - SPI_PERIOD * 39.5);
+    spi_write(ADDR_CTRL, 32'h0);
+    idle_to = spi_last_rise + 3000 * clk_period;
+    lock_begin(next_frame_row(spi_last_rise, 3300));
+    $display("%0.1f ns: CORE_RESET cleared, in_fp of row %0d comes during initialization, lock expected at row %0d",
+             $realtime, frame_row, locks[locks.size() - 1].first_row);
+
+    // refused while initializing
+    spi_write(ADDR_REQUEST, request_word(connect_request(2, 2, 3, 3)));
+    expect_register(ADDR_STATUS, 32'h1F, (32'h1 << STATUS_INIT) | (32'h1 << STATUS_REFUSED_INIT), "request during initialization");
+    expect_register(ADDR_RESULT, '1, 32'h0, "RESULT during initialization");
+    clear_status(32'h1 << STATUS_REFUSED_INIT);
+
+    // the first request allowed after the reset
+    wait_init_done(30);
+    connect(3, 3, 4, 4, result);
+    drain(3);
+    require_checked(first_row, reset_row - 3, "rows before CORE_RESET");
+    require_checked(locks[locks.size() - 1].first_row, current_row() - 6, "rows after CORE_RESET");
+  endtask
+
+  // Chip-select aborts in mid-traffic: nothing is written and the next
+  // transfer, one SPI period later, works (R3).
+  task automatic test_spi_abort();
+    result_t result;
+    bit [47:0] received;
+    bit [31:0] last_result;
+    longint first_row;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    connect(2, 50, 3, 60, result);
+    connect(5, 251, 4, 0, result);
+    spi_read(ADDR_RESULT, last_result);
+    first_row = current_row() + 2;
+
+    // CTRL write with both soft resets, cut before its 40th edge
+    spi_transfer({1'b1, ADDR_CTRL, CTRL_CORE_RESET | CTRL_LINE_RESET, 8'h00}, 40, 39, received);
+    expect_register(ADDR_CTRL, '1, 32'h0, "CTRL after an aborted write");
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_INIT, 32'h0, "STATUS after an aborted CTRL write");
+
+    // PORT_EN write cut in its data bits
+    spi_transfer({1'b1, ADDR_PORT_EN, 32'h0, 8'h00}, 40, 20, received);
+    expect_register(ADDR_PORT_EN, '1, 32'hFF, "PORT_EN after an aborted write");
+
+    // REQUEST write cut before its 40th edge starts nothing
+    spi_transfer({1'b1, ADDR_REQUEST, request_word(connect_request(0, 1, 1, 1)), 8'h00}, 40, 39, received);
+    expect_register(ADDR_STATUS, 32'h1E, 32'h0, "STATUS after an aborted REQUEST write");
+    expect_register(ADDR_RESULT, '1, last_result, "RESULT after an aborted REQUEST write");
+    if (irq_n != 1'b1)
+      fail("irq_n low after an aborted REQUEST write");
+
+    // cut in the command byte, then a write
+    spi_transfer({1'b1, ADDR_IRQ_EN, 32'hFFFF_FFFF, 8'h00}, 40, 3, received);
+    spi_write(ADDR_IRQ_EN, 32'h0C);
+    expect_register(ADDR_IRQ_EN, '1, 32'h0C, "IRQ_EN after an aborted command byte");
+
+    // read cut in its data bits, then a read
+    spi_transfer({1'b0, ADDR_ID, 40'h0}, 48, 30, received);
+    expect_register(ADDR_ID, 32'hFFFF_FFF0, 32'h4B58_0100, "ID after an aborted read");
+
+    // bits after the 40th are ignored
+    spi_transfer({1'b1, ADDR_IRQ_EN, 32'h04, 8'hFF}, 48, -1, received);
+    expect_register(ADDR_IRQ_EN, '1, 32'h04, "IRQ_EN after a 48-bit write");
+
+    // unused bits and unlisted addresses read 0
+    spi_write(ADDR_IRQ_EN, 32'hFFFF_FFFF);
+    expect_register(ADDR_IRQ_EN, '1, 32'h7C, "IRQ_EN after writing all ones");
+    spi_write(7'h1F, 32'hFFFF_FFFF);
+    expect_register(7'h1F, '1, 32'h0, "unlisted address 1F");
+    expect_register(7'h0B, '1, 32'h0, "unlisted address 0B");
+    spi_write(ADDR_IRQ_EN, 32'h1 << STATUS_DONE);
+
+    // a request right after an aborted one
+    spi_transfer({1'b1, ADDR_REQUEST, request_word(connect_request(6, 7, 7, 6)), 8'h00}, 40, 39, received);
+    connect(6, 7, 7, 6, result);
+    drain(3);
+    require_checked(first_row, current_row() - 6, "rows during the aborts");
+  endtask
+
+  // Request outcomes: REFUSED_INIT, OK, broadcast, OUTPUT_BUSY, NOT_CONNECTED,
+  // RANGE for columns 252 and 255 on each side (R6), REFUSED_BUSY, PENDING,
+  // diagnostic reads and disconnects.
+  task automatic test_requests();
+    result_t result;
+    result_t first;
+    result_t second;
+    result_t busy;
+    result_t pending;
+    request_t refused;
+    request_t running;
+    bit [31:0] value;
+    realtime started;
+    bit seen;
+    longint first_row;
+    start_run(1'b1);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    first_row = current_row() + 2;
+
+    // a connection and a broadcast of the same input column
+    connect(0, 10, 1, 20, first);
+    connect(0, 10, 5, 30, second);
+    request(connect_request(2, 7, 1, 20), CODE_OUTPUT_BUSY, result);
+    request(disconnect_request(1, 21), CODE_NOT_CONNECTED, result);
+
+    // columns above 251 on either side
+    request(connect_request(3, 252, 4, 5), CODE_RANGE, result);
+    request(connect_request(3, 255, 4, 5), CODE_RANGE, result);
+    request(connect_request(3, 5, 4, 252), CODE_RANGE, result);
+    request(connect_request(3, 5, 4, 255), CODE_RANGE, result);
+    request(disconnect_request(1, 252), CODE_RANGE, result);
+    request(disconnect_request(1, 255), CODE_RANGE, result);
+    refused = disconnect_request(1, 20);
+    refused.in_column = 8'd252;
+    request(refused, CODE_RANGE, result);
+    refused.in_column = 8'd255;
+    request(refused, CODE_RANGE, result);
+
+    // a second request while one runs is refused and the first one finishes
+    running = connect_request(3, 40, 6, 50);
+    refused = connect_request(4, 41, 7, 51);
+    spi_write(ADDR_REQUEST, request_word(running));
+    started = spi_last_rise;
+    spi_write(ADDR_REQUEST, request_word(refused));
+    wait_clocks(12);
+    if (irq_n != 1'b1)
+      fail("irq_n low for REFUSED_BUSY, which is not enabled");
+    expect_register(ADDR_STATUS, 32'h0E, (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_REFUSED_BUSY), "STATUS after a request while busy");
+    wait_irq(3 * ROW_CYCLES, seen);
+    if (!seen)
+      fail("first request did not end after a refused one");
+    spi_read(ADDR_RESULT, value);
+    finish_request(running, started, irq_fall, value, busy);
+    if (busy.code != CODE_OK)
+      fail($sformatf("request beside a refused one: %s", code_name(busy.code)));
+    expect_register(ADDR_REQUEST, '1, request_word(refused), "REQUEST reads the last value written");
+    expect_register(ADDR_STATUS, 32'h1E, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_REFUSED_BUSY), "STATUS after the busy case");
+    clear_status(32'h1 << STATUS_DONE);
+    expect_register(ADDR_STATUS, 32'h1E, 32'h1 << STATUS_REFUSED_BUSY, "STATUS after DONE alone was cleared");
+    clear_status(32'h1 << STATUS_REFUSED_BUSY);
+
+    // RESULT shows PENDING and the start slot while a request runs
+    running = connect_request(5, 100, 2, 100);
+    spi_write(ADDR_REQUEST, request_word(running));
+    started = spi_last_rise;
+    spi_read(ADDR_RESULT, value);
+    pending = result_from_register(value);
+    if (pending.code != CODE_PENDING || pending.start >= SLOTS || value[17:4] != 0)
+      fail($sformatf("RESULT while a request runs: %08x", value));
+    wait_irq(3 * ROW_CYCLES, seen);
+    spi_read(ADDR_RESULT, value);
+    finish_request(running, started, irq_fall, value, result);
+    if (result.start != pending.start)
+      fail($sformatf("START changed from %0d to %0d", pending.start, result.start));
+    clear_status(32'h1 << STATUS_DONE);
+
+    // connection words as the model has them
+    check_diagnostic(first.slot, 4'b0000);
+    check_diagnostic(second.slot, 4'b0000);
+    check_diagnostic(busy.slot, 4'b0000);
+    check_diagnostic(result.slot, 4'b0000);
+
+    // four connections in one slot, read back field by field
+    for (int k = 0; k < 4; k++)
+      request_at(connect_request(7 - k, 200 + k, (2 * k + 3) % PORTS, 240 + k), 333, CODE_OK, result);
+    check_diagnostic(result.slot, 4'b0000);
+
+    // disconnects
+    request(disconnect_request(1, 20), CODE_OK, result);
+    request(disconnect_request(2, 100), CODE_OK, result);
+    check_diagnostic(result.slot, 4'b0000);
+    drain(3);
+    require_checked(first_row, current_row() - 6, "rows during the requests");
+  endtask
+
+  // Disconnects whose write-back lands at stepped distances from the fabric
+  // read of the cleared slot; each column must send 0xFF from the read-out
+  // after DONE on (R5).
+  task automatic test_disconnect();
+    result_t result;
+    int slots [16];
+    int ports [16];
+    int columns [16];
+    int scan;
+    longint first_row;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    first_row = current_row() + 2;
+    for (int k = 0; k < 16; k++) begin
+      ports[k] = (3 * k + 1) % PORTS;
+      columns[k] = (17 * k + 5) % COLUMNS;
+      request_at(connect_request(k % PORTS, (20 * k + 3) % COLUMNS, ports[k], columns[k]), 31 * k + 10, CODE_OK, result);
+      slots[k] = result.slot;
+    end
+    wait_rows(2);
+
+    // the scan lasts 1512/n slot periods, so aim its end at the slot plus a step
+    scan = 1512 / path_units;
+    for (int k = 0; k < 16; k++)
+      request_in_period(disconnect_request(ports[k], columns[k]), (slots[k] - scan - (k - 4) + 5 * 540) % 540, CODE_OK, result);
+    drain(4);
+    require_checked(first_row, current_row() - 6, "rows around the disconnects");
+  endtask
+
+  // Parity injection: the written slot's egress writes are blocked, so the
+  // older connection in that slot freezes, PARITY and PARITY_SLOT record the
+  // fabric's find, and later scans end with PARITY.
+  task automatic test_parity();
+    result_t result;
+    result_t shared;
+    result_t injected;
+    request_t r;
+    bit [3:0] touched;
+    bit [3:0] changed;
+    bit [31:0] value;
+    longint first_row;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    first_row = current_row() + 2;
+    connect(0, 5, 3, 9, shared);
+    connect(2, 6, 7, 200, result);
+
+    // one write-back with inverted parity, into the slot of the first connection
+    spi_write(ADDR_CTRL, CTRL_PARITY_INJECT);
+    parity_inject = 1'b1;
+    r = connect_request(4, 100, 1, 50);
+    request_at(r, shared.slot, CODE_OK, injected);
+    if (injected.slot != shared.slot)
+      fail($sformatf("injected connection went to slot %0d, not %0d", injected.slot, shared.slot));
+    spi_write(ADDR_CTRL, 32'h0);
+    parity_inject = 1'b0;
+    parity_expected = 1'b1;
+    touched = connect_slices(4, 1, injected.plane, injected.c0, injected.c1);
+    changed = '0;
+    for (int k = 0; k < SLICES; k++)
+      changed[k] = !slice_good(table_model.word[injected.slot], k);
+    wait_rows(2);
+
+    // the fabric read finds it
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_PARITY, 32'h1 << STATUS_PARITY, "STATUS.PARITY after injection");
+    spi_read(ADDR_PARITY_SLOT, value);
+    if (value[8:0] != injected.slot || value[12] != 1'b0 || !touched[value[11:10]] || value[31:13] != 0 || value[9] != 0)
+      fail($sformatf("PARITY_SLOT %08x, expected slot %0d, a slice of %b, found by the fabric", value, injected.slot, touched));
+    check_diagnostic(injected.slot, touched & ~changed);
+
+    // the bit comes back while the word stays, and drives irq_n
+    spi_write(ADDR_IRQ_EN, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_PARITY));
+    wait_clocks(8);
+    if (irq_n != 1'b0)
+      fail("irq_n high with PARITY set and enabled");
+    clear_status(32'h1 << STATUS_PARITY);
+    wait_rows(1.5);
+    if (irq_n != 1'b0)
+      fail("PARITY did not come back from the next fabric read");
+    spi_write(ADDR_IRQ_EN, 32'h1 << STATUS_DONE);
+
+    // every later scan ends with PARITY and writes nothing
+    request(connect_request(6, 1, 5, 1), CODE_PARITY, result);
+    request(disconnect_request(3, 9), CODE_PARITY, result);
+    request(connect_request(3, 252, 5, 1), CODE_RANGE, result);
+    drain(3);
+    require_checked(first_row, current_row() - 6, "rows around the parity error");
+  endtask
+
+  // Port enables: ports enabled only after initialization, enables changed in
+  // mid-traffic, and a disconnect on a disabled bank pair (R4).
+  task automatic test_port_enable();
+    result_t result;
+    longint first_row;
+    start_run(1'b0);
+    wait_init_done(30);
+    first_row = current_row() + 1;
+
+    // connections on disabled ports
+    connect(0, 1, 2, 3, result);
+    connect(5, 60, 6, 70, result);
+    connect(1, 100, 7, 8, result);
+    connect(4, 4, 3, 200, result);
+    wait_rows(2);
+
+    // every port at once
+    set_port_enable(8'hFF);
+    wait_rows(5);
+
+    // a disabled source sends 0xFF on its connections
+    set_port_enable(8'hDF);
+    wait_rows(4);
+    set_port_enable(8'hFF);
+    wait_rows(4);
+
+    // a disabled output beside an enabled partner
+    set_port_enable(8'hFB);
+    wait_rows(4);
+    set_port_enable(8'hFF);
+    wait_rows(4);
+
+    // disconnect while ports 6 and 7 are off, so the fill must open the gate
+    set_port_enable(8'h3F);
+    wait_rows(2);
+    request(disconnect_request(6, 70), CODE_OK, result);
+    wait_rows(2);
+    set_port_enable(8'hFF);
+    wait_rows(4);
+    drain(2);
+    require_checked(first_row, current_row() - 6, "rows around the enable changes");
+  endtask
+
+  // Test mode with scan_en low: CTRL.CORE_RESET and CTRL.LINE_RESET reset
+  // nothing, so out_fp keeps its place (R7). out_data is not judged in test
+  // mode. Chip select no longer resets the SPI shifter there, so the soft
+  // resets are written in one transfer and act once test_mode falls.
+  task automatic test_test_mode();
+    result_t result;
+    longint first_row;
+    longint fp_frame;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    connect(0, 9, 4, 9, result);
+    connect(7, 250, 2, 1, result);
+    first_row = current_row() + 2;
+    wait_rows(3);
+
+    // soft resets held in test mode
+    wait_row_cycle(400, 0);
+    test_mode = 1'b1;
+    test_mode_from = $realtime;
+    test_mode_to = NEVER;
+    wait_clocks(20);
+    spi_write(ADDR_CTRL, CTRL_CORE_RESET | CTRL_LINE_RESET);
+    fp_frame = (current_row() + FRAME_ROWS - 1) / FRAME_ROWS;
+    wait_cycle((FRAME_ROWS * fp_frame + 3) * ROW_CYCLES);
+    if (!fp_edge.exists(fp_frame + 0) || fp_epoch[fp_frame] != epoch)
+      fail("out_fp lost in test mode with the soft resets set");
+    if (irq_n != 1'b1)
+      fail("irq_n low in test mode");
+
+    // leaving test mode lets them act
+    break_sync();
+    lock_break($realtime);
+    egress_model.add_reset(now_cycle());
+    table_model.clear();
+    idle_from = $realtime + 60 * clk_period;
+    idle_to = NEVER;
+    test_mode = 1'b0;
+    test_mode_to = $realtime;
+    wait_rows(1);
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_INIT, 32'h1 << STATUS_INIT, "STATUS.INIT once test_mode falls");
+    spi_write(ADDR_CTRL, 32'h0);
+    idle_to = spi_last_rise + 3000 * clk_period;
+    lock_begin(next_frame_row(spi_last_rise, 3300));
+    wait_init_done(30);
+    connect(3, 3, 6, 6, result);
+    drain(3);
+    require_checked(first_row, row_of_cycle(cycle_at(test_mode_from)) - 3, "rows before test mode");
+    require_checked(locks[locks.size() - 1].first_row, current_row() - 6, "rows after test mode");
+  endtask
+
+  // A stray in_fp on a high nibble in mid-frame: the receiver restarts its
+  // counts but keeps the byte boundaries, the core keeps its row timing and
+  // sets ALIGN, and every byte stays as it was.
+  task automatic test_align();
+    result_t result;
+    longint first_row;
+    longint stray_row;
+    bit [31:0] status;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    spi_write(ADDR_IRQ_EN, (32'h1 << STATUS_DONE) | (32'h1 << STATUS_ALIGN));
+    connect(3, 100, 0, 1, result);
+    connect(0, 2, 6, 150, result);
+    first_row = current_row() + 2;
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_ALIGN, 32'h0, "STATUS.ALIGN before the stray pulse");
+
+    // stray pulse on the high nibble of column 100, four rows into the next frame
+    stray_row = next_frame_row($realtime, ROW_CYCLES) + 4;
+    stray_fp_edge = stream_edge + ROW_LINE_CLOCKS * stray_row + 200;
+    $display("%0.1f ns: stray in_fp planned in row %0d", $realtime, stray_row);
+    wait_cycle((stray_row + 1) * ROW_CYCLES);
+    if (irq_n != 1'b0)
+      fail("irq_n high after a stray in_fp with ALIGN enabled");
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_ALIGN, 32'h1 << STATUS_ALIGN, "STATUS.ALIGN after the stray pulse");
+    clear_status(32'h1 << STATUS_ALIGN);
+    if (irq_n != 1'b1)
+      fail("irq_n low after ALIGN was cleared");
+
+    // the next frame pulses are in place again
+    wait_rows(FRAME_ROWS + 2);
+    drain(2);
+    require_checked(first_row, current_row() - 6, "rows around the stray in_fp");
+  endtask
+
+endmodule

@@ -16,8 +16,8 @@ CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/base
 CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/base
 CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/base
 
-.PHONY: all ci synth scan-replace floorplan place chip-synth chip-floorplan ci-flow check-flow check-floorplan core-abstract \
-  early early-core early-chip cell-counts timing image clean
+.PHONY: all ci synth scan-replace floorplan place cts grt route finish resume core-views core-signoff chip-synth chip-floorplan \
+  ci-flow check-flow check-floorplan core-abstract early early-core early-chip cell-counts timing image route-image clean
 
 all: place chip-floorplan
 
@@ -36,6 +36,51 @@ floorplan: scan-replace
 place: floorplan
 	$(CORE) place
 
+cts: place
+	$(CORE) cts
+
+grt: cts
+	$(CORE) grt
+
+route: grt
+	$(CORE) route
+
+finish: route
+	$(CORE) finish
+
+# Resume the partition at one stage (FROM = cts, grt, route or finish) and run it to the GDS. The flow's
+# synthesis depends on the constraints file, so an edit of the constraints alone would otherwise start
+# the partition again from the RTL.
+FROM ?= cts
+RESUME_cts = do-cts $(RESUME_grt)
+RESUME_grt = do-grt $(RESUME_route)
+RESUME_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(RESUME_finish)
+RESUME_finish = do-finish do-gds
+resume:
+	test -n "$(RESUME_$(FROM))"
+	$(CORE) $(RESUME_$(FROM))
+
+# Views of the routed partition for the top, one corner per session
+CORE_VIEWS = $(CORE_RESULTS)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+core-views:
+	test -s $(CORE_RESULTS)/6_final.odb
+	mkdir -p $(CORE_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  KX_ODB=$(CORE_RESULTS)/6_final.odb KX_SDC=$(CURDIR)/constraints/kx_core.sdc KX_CORNER=$$corner \
+	    KX_VIEWS=$(CORE_VIEWS) openroad -exit -no_splash -threads $(NUM_CORES) \
+	    -log $(CORE_LOGS)/views_$$corner.log scripts/core_views.tcl > /dev/null || exit 1; \
+	  grep '^core_views' $(CORE_LOGS)/views_$$corner.log; \
+	  test -s $(CORE_VIEWS)/kx_core_$$corner.lib || exit 1; \
+	done
+	KX_ODB=$(CORE_RESULTS)/6_final.odb KX_VIEWS=$(CORE_VIEWS) openroad -exit -no_splash \
+	  -log $(CORE_LOGS)/views_abstract.log scripts/core_abstract.tcl > /dev/null
+	test -s $(CORE_VIEWS)/kx_core.lef && test -s $(CORE_VIEWS)/kx_core.v
+
+# Full sign-off of the partition, in the background of a long session
+core-signoff:
+	signoff run signoff/kx_core.toml --out build/signoff_core_full
+
 # Top stages, on the partition's abstract
 core-abstract: floorplan
 	$(CORE) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=2_5_abstract
@@ -49,7 +94,8 @@ chip-floorplan: chip-synth
 
 # Continuous integration: sign-off's bench checks, the partition flow and the early checks of both levels
 ci:
-	signoff run signoff/kx_chip.toml --only lock,design,bench
+	signoff run signoff/kx_chip.toml --only lock,design,bench,mutants --out build/signoff_ci_chip
+	signoff run signoff/kx_core.toml --only lock,design,bench --out build/signoff_ci_core
 	$(MAKE) ci-flow
 	$(MAKE) early STAGE=3_3_place_gp
 
@@ -74,9 +120,12 @@ timing:
 	  openroad -exit -no_splash -log $(CORE_REPORTS)/timing_$(STAGE)_$(MODE).log scripts/report_timing.tcl > /dev/null
 	grep -E '^timing|^worst slack|^tns' $(CORE_REPORTS)/timing_$(STAGE)_$(MODE).log
 
-# Layout picture of the placed partition
+# Layout pictures of the placed and the routed partition
 image:
 	scripts/layout_image.sh $(CORE_RESULTS)/$(STAGE).odb runs/kx_core_place.png
+
+route-image:
+	scripts/layout_image.sh $(CORE_RESULTS)/6_final.odb runs/kx_core_route.png --layers Metal2,Metal3,Metal4,Metal5
 
 # Sign-off constraint and tap checks before routing: the partition as placed (CI gives
 # STAGE=3_3_place_gp), the top as synthesized

@@ -16,7 +16,7 @@ CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/base
 CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/base
 CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/base
 
-.PHONY: all ci synth scan-replace floorplan place cts grt route finish resume core-views core-signoff chip-synth chip-floorplan \
+.PHONY: all ci ci-chip ci-core ci synth scan-replace floorplan place cts grt route finish resume core-views core-signoff chip-synth chip-floorplan \
   ci-flow check-flow check-floorplan core-abstract early early-core early-chip cell-counts timing image route-image clean
 
 all: place chip-floorplan
@@ -93,8 +93,14 @@ chip-floorplan: chip-synth
 	$(CHIP) floorplan
 
 # Continuous integration: sign-off's bench checks, the partition flow and the early checks of both levels
+# The chip's bench and mutants run beside the partition's bench, flow and early checks
 ci:
+	$(MAKE) -j2 --output-sync=target ci-chip ci-core
+
+ci-chip:
 	signoff run signoff/kx_chip.toml --only lock,design,bench,mutants --out build/signoff_ci_chip
+
+ci-core:
 	signoff run signoff/kx_core.toml --only lock,design,bench --out build/signoff_ci_core
 	$(MAKE) ci-flow
 	$(MAKE) early STAGE=3_3_place_gp

@@ -80,7 +80,8 @@
   "model": "model/kx_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "kx_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

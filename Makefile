@@ -5,7 +5,7 @@ BUILD := $(CURDIR)/build/flow
 NUM_CORES := 8
 export TMPDIR := /tmp
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
   KX_ROOT=$(CURDIR) $(if $(KX_RTL),KX_RTL=$(KX_RTL))
 CORE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_core/config.mk
 CHIP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_chip/config.mk
@@ -16,7 +16,7 @@ CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/base
 CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/base
 CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/base
 
-.PHONY: all ci ci-chip ci-core ci synth scan-replace floorplan place cts grt route finish resume core-views core-signoff chip-synth chip-floorplan \
+.PHONY: all ci ci-chip ci-core synth scan-replace floorplan place cts grt route finish resume core-views core-signoff chip-synth chip-floorplan \
   ci-flow check-flow check-floorplan core-abstract early early-core early-chip cell-counts timing image route-image clean
 
 all: place chip-floorplan
@@ -93,7 +93,8 @@ chip-floorplan: chip-synth
 	$(CHIP) floorplan
 
 # Continuous integration: sign-off's bench checks, the partition flow and the early checks of both levels
-# The chip's bench and mutants run beside the partition's bench, flow and early checks
+# The chip's bench and mutants run beside the partition's bench, flow and early checks; the
+# flow itself runs its stages one at a time, since ORFS writes some files as side effects
 ci:
 	$(MAKE) -j2 --output-sync=target ci-chip ci-core
 

@@ -63,17 +63,17 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=reset_chip",
-      "+test=reset_line +phase_ps=7100",
+      "+test=workload +phase_ps=0",
+      "+test=reset_chip +phase_ps=3100",
+      "+test=reset_line +phase_ps=6400",
       "+test=reset_core +phase_ps=9700",
-      "+test=spi_abort",
-      "+test=requests",
-      "+test=disconnect",
-      "+test=parity",
-      "+test=port_enable +phase_ps=12860",
-      "+test=test_mode",
-      "+test=align +phase_ps=20000"
+      "+test=spi_abort +phase_ps=12900",
+      "+test=requests +phase_ps=16100",
+      "+test=disconnect +phase_ps=19300",
+      "+test=parity +phase_ps=22500",
+      "+test=port_enable +phase_ps=25000",
+      "+test=test_mode +phase_ps=4286",
+      "+test=align +phase_ps=7100"
     ]
   },
   "spec": "doc/specification.rst",

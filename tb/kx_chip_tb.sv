@@ -426,29 +426,49 @@ module kx_chip_tb;
   realtime spi_last_rise;
   bit spi_break_on_last = 1'b0;
 
-  task automatic spi_transfer(input bit [47:0] bits, input int count, input int abort_after, output bit [47:0] received);
-    received = '0;
-    spi_mosi = bits[47];
-    spi_cs_n = 1'b0;
-    #(SPI_PERIOD / 2.0);
-    for (int n = 0; n < count; n++) begin
-      if (n == abort_after)
-        break;
-      spi_sclk = 1'b1;
-      received[47 - n] = spi_miso;
-      spi_last_rise = $realtime;
-      if (n == count - 1 && spi_break_on_last)
-        break_sync();
+  // one process drives every transfer, so that the callers stay small
+  bit [47:0] spi_bits;
+  int spi_count;
+  int spi_abort;
+  bit [47:0] spi_received;
+  bit spi_busy = 1'b0;
+
+  initial begin : spi_master
+    forever begin
+      wait (spi_busy);
+      spi_received = '0;
+      spi_mosi = spi_bits[47];
+      spi_cs_n = 1'b0;
       #(SPI_PERIOD / 2.0);
-      spi_sclk = 1'b0;
-      #(SPI_PERIOD * 0.1);
-      if (n < 47)
-        spi_mosi = bits[46 - n];
-      #(SPI_PERIOD * 0.4);
+      for (int n = 0; n < spi_count; n++) begin
+        if (n == spi_abort)
+          break;
+        spi_sclk = 1'b1;
+        spi_received[47 - n] = spi_miso;
+        spi_last_rise = $realtime;
+        if (n == spi_count - 1 && spi_break_on_last)
+          break_sync();
+        #(SPI_PERIOD / 2.0);
+        spi_sclk = 1'b0;
+        #(SPI_PERIOD * 0.1);
+        if (n < 47)
+          spi_mosi = spi_bits[46 - n];
+        #(SPI_PERIOD * 0.4);
+      end
+      spi_cs_n = 1'b1;
+      spi_break_on_last = 1'b0;
+      #(SPI_PERIOD);
+      spi_busy = 1'b0;
     end
-    spi_cs_n = 1'b1;
-    spi_break_on_last = 1'b0;
-    #(SPI_PERIOD);
+  end
+
+  task automatic spi_transfer(input bit [47:0] bits, input int count, input int abort_after, output bit [47:0] received);
+    spi_bits = bits;
+    spi_count = count;
+    spi_abort = abort_after;
+    spi_busy = 1'b1;
+    wait (!spi_busy);
+    received = spi_received;
   endtask
 
   task automatic spi_write(bit [6:0] address, bit [31:0] data);
@@ -558,8 +578,30 @@ module kx_chip_tb;
       egress_model.add_fill(r.out_port, r.out_column, done_cycle - 70 - MARGIN, done_cycle + MARGIN);
   endtask
 
-  // one request from the REQUEST write to the cleared DONE
+  // one process runs every request, so that the callers stay small
+  request_t request_job;
+  bit [3:0] request_code;
+  result_t request_result;
+  bit request_busy = 1'b0;
+
+  initial begin : request_server
+    forever begin
+      wait (request_busy);
+      run_request(request_job, request_code, request_result);
+      request_busy = 1'b0;
+    end
+  end
+
   task automatic request(request_t r, bit [3:0] expected_code, output result_t result);
+    request_job = r;
+    request_code = expected_code;
+    request_busy = 1'b1;
+    wait (!request_busy);
+    result = request_result;
+  endtask
+
+  // one request from the REQUEST write to the cleared DONE
+  task automatic run_request(request_t r, bit [3:0] expected_code, output result_t result);
     realtime started;
     realtime ended;
     real limit;
@@ -692,8 +734,6 @@ module kx_chip_tb;
 
   task automatic start_run(bit refused_first);
     bit [31:0] value;
-    table_model = new();
-    egress_model = new(seed);
     wait (clk_period > 0);
     wait_clocks(8);
     if (refused_first) begin
@@ -767,25 +807,105 @@ module kx_chip_tb;
     $finish;
   end
 
-  // tests
+  // tests, each in a process of its own
   initial begin : main
     read_settings();
     $display("kx_chip_tb: test %s, phase %0d ps, seed %0d", test_name, phase_ps, seed);
-    case (test_name)
-      "workload": test_workload();
-      "reset_chip": test_reset_chip();
-      "reset_line": test_reset_line();
-      "reset_core": test_reset_core();
-      "spi_abort": test_spi_abort();
-      "requests": test_requests();
-      "disconnect": test_disconnect();
-      "parity": test_parity();
-      "port_enable": test_port_enable();
-      "test_mode": test_test_mode();
-      "align": test_align();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    table_model = new();
+    egress_model = new(seed);
+    if (!(test_name inside {"workload", "reset_chip", "reset_line", "reset_core", "spi_abort", "requests",
+                            "disconnect", "parity", "port_enable", "test_mode", "align"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_chip") begin
+      test_reset_chip();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_line") begin
+      test_reset_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "spi_abort") begin
+      test_spi_abort();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "requests") begin
+      test_requests();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "disconnect") begin
+      test_disconnect();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "parity") begin
+      test_parity();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "port_enable") begin
+      test_port_enable();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "test_mode") begin
+      test_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "align") begin
+      test_align();
+      finish_run();
+    end
   end
 
   // Workload: one connect per port, then a full frame and the row 8 to row 0
@@ -1139,9 +1259,9 @@ module kx_chip_tb;
   // after DONE on (R5).
   task automatic test_disconnect();
     result_t result;
-    int slots [16];
-    int ports [16];
-    int columns [16];
+    int slots [$];
+    int ports [$];
+    int columns [$];
     int scan;
     longint first_row;
     start_run(1'b0);
@@ -1149,16 +1269,18 @@ module kx_chip_tb;
     set_port_enable(8'hFF);
     first_row = current_row() + 2;
     for (int k = 0; k < 16; k++) begin
-      ports[k] = (3 * k + 1) % PORTS;
-      columns[k] = (17 * k + 5) % COLUMNS;
+      ports.push_back((3 * k + 1) % PORTS);
+      columns.push_back((17 * k + 5) % COLUMNS);
+    end
+    foreach (ports[k]) begin
       request_at(connect_request(k % PORTS, (20 * k + 3) % COLUMNS, ports[k], columns[k]), 31 * k + 10, CODE_OK, result);
-      slots[k] = result.slot;
+      slots.push_back(result.slot);
     end
     wait_rows(2);
 
     // the scan lasts 1512/n slot periods, so aim its end at the slot plus a step
     scan = 1512 / path_units;
-    for (int k = 0; k < 16; k++)
+    foreach (slots[k])
       request_in_period(disconnect_request(ports[k], columns[k]), (slots[k] - scan - (k - 4) + 5 * 540) % 540, CODE_OK, result);
     drain(4);
     require_checked(first_row, current_row() - 6, "rows around the disconnects");

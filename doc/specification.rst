@@ -193,7 +193,9 @@ For a connect from input i column ci to output j column cj, the search tests (sl
 
 The search also notes any slot where ``out_valid[j]`` is set and ``out_col[j] = cj``, which means the output column is already in use.
 
-Each of the ``PATH_UNITS`` path-test units (``kx_path_test``, 1 to 3) takes one test per slot period, so a connect scan lasts 1512/n slot periods. A disconnect takes no plane tests and lasts at most as long.
+Each of the ``PATH_UNITS`` path-test units (``kx_path_test``, 1 to 3) takes one test per slot period, so a connect scan lasts 1512/n slot periods. A disconnect takes no plane tests and reads one slot every slot period.
+
+The scan pointer names the slot that the next phase 1 read fetches. It advances by one slot in every slot period, except during a connect scan with fewer than three path-test units, when it advances only in the periods that fetch a new word (two in every three with two units, one in every three with one unit). A request starts at the slot that the pointer holds when the request is accepted, and a scan therefore ends with the pointer back at its start slot.
 
 Write-back
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Core partition
 
 module kx_core #(
-  parameter int PATH_UNITS = 3
+  parameter int PATH_UNITS = 2
 ) (
   input  logic [31:0] in_data,
   input  logic        line_clk,

@@ -320,6 +320,14 @@ module kx_chip_tb;
       locks[locks.size() - 1].broken = longint'($floor(cycle_at(t)));
   endfunction
 
+  // keep the transmitter idle until the core starts its read-out in the lock row
+  function automatic void idle_until_lock();
+    realtime lock_start;
+    lock_start = time_of_cycle(locks[locks.size() - 1].first_row * ROW_CYCLES - MARGIN);
+    if (lock_start > idle_to)
+      idle_to = lock_start;
+  endfunction
+
   // first frame start row whose in_fp is sampled after time t plus a margin in core cycles
   function automatic longint next_frame_row(realtime t, int margin);
     longint row;
@@ -507,9 +515,15 @@ module kx_chip_tb;
   real request_rows_max = 0;
   bit parity_inject = 1'b0;
   bit parity_expected = 1'b0;
-  // the scan start advances one slot per slot period, gap included, so
-  // START = (slot periods + scan_offset) mod 504 once the offset is known
+  // the scan start advances one slot per slot period between scans, gap
+  // included, so START = (slot periods + scan_offset) mod 504 once the offset
+  // is known from the end of an earlier scan
   int scan_offset = -1;
+
+  // slot periods of a scan, after which the scan slot is back at START
+  function automatic int scan_periods(request_t r);
+    return r.disconnect ? SLOTS : 3 * SLOTS / path_units;
+  endfunction
 
   // slot periods (540 a row) from core row 0 to time t
   function automatic longint slot_period_at(realtime t);
@@ -553,6 +567,8 @@ module kx_chip_tb;
       predicted = table_model.search(r, 0);
     else
       predicted = table_model.search(r, result.start);
+    if (result.code != CODE_RANGE && result.start < SLOTS)
+      scan_offset = int'((longint'(result.start) - slot_period_at(started) - scan_periods(r) + 1000 * SLOTS) % SLOTS);
     if (result.code != predicted.code) begin
       fail($sformatf("%s: RESULT %08x code %s, expected %s", name, value, code_name(result.code), code_name(predicted.code)));
       return;
@@ -622,14 +638,17 @@ module kx_chip_tb;
     end
     ended = irq_fall;
     rows = (ended - started) / (ROW_CYCLES * clk_period);
+
+    // check that the scan covered every slot
+    if (!range && (ended - started) / clk_period < (r.disconnect ? 1512.0 : 4536.0 / path_units))
+      fail($sformatf("request %08x: DONE %0.0f cycles after the REQUEST write, before a full scan", request_word(r),
+                     (ended - started) / clk_period));
     if (!range && rows > request_rows_max)
       request_rows_max = rows;
     spi_read(ADDR_RESULT, value);
     finish_request(r, started, ended, value, result);
     if (result.code != expected_code)
       fail($sformatf("request %08x: code %s, the test expects %s", request_word(r), code_name(result.code), code_name(expected_code)));
-    if (result.code != CODE_RANGE && result.start < SLOTS)
-      scan_offset = int'((longint'(result.start) - slot_period_at(started) + 1000 * SLOTS) % SLOTS);
     clear_status(32'h1 << STATUS_DONE);
     if (irq_n != 1'b1)
       fail("irq_n stays low after DONE was cleared");
@@ -761,6 +780,7 @@ module kx_chip_tb;
       path_units = value[3:0];
     expect_register(ADDR_RESULT, '1, 32'h0, "RESULT after reset");
     lock_begin(next_frame_row(released, 3300));
+    idle_until_lock();
   endtask
 
   // every row in the range must have been checked
@@ -772,6 +792,29 @@ module kx_chip_tb;
         missing++;
     if (missing > 0)
       fail($sformatf("%s: %0d of the rows %0d to %0d were not checked", what, missing, first, last));
+  endtask
+
+  // Hold CORE_RESET and release it in time for the core to lock on the frame
+  // that starts in frame_row
+  task automatic core_reset_until(longint frame_row, output longint reset_row);
+    spi_break_on_last = 1'b1;
+    spi_write(ADDR_CTRL, CTRL_CORE_RESET);
+    reset_row = row_of_cycle(cycle_at(spi_last_rise));
+    $display("%0.1f ns: CORE_RESET set in row %0d, lock planned at row %0d", $realtime, reset_row, frame_row);
+    lock_break(spi_last_rise);
+    egress_model.add_reset(longint'($floor(cycle_at(spi_last_rise))));
+    table_model.clear();
+    parity_inject = 1'b0;
+    idle_from = spi_last_rise + 60 * clk_period;
+    idle_to = NEVER;
+
+    // release far enough ahead of the in_fp for the clear and the fill
+    wait_until(time_of_cycle(frame_row * ROW_CYCLES - 3500) - SPI_PERIOD * 39.5);
+    spi_write(ADDR_CTRL, 32'h0);
+    idle_to = spi_last_rise;
+    lock_begin(frame_row);
+    idle_until_lock();
+    wait_init_done(30);
   endtask
 
   function automatic longint current_row();
@@ -979,6 +1022,7 @@ module kx_chip_tb;
     expect_register(ADDR_PORT_EN, '1, 32'h0, "PORT_EN after rst_n");
     expect_register(ADDR_CTRL, '1, 32'h0, "CTRL after rst_n");
     lock_begin(next_frame_row(released, 3300));
+    idle_until_lock();
     set_port_enable(8'hFF);
     wait_init_done(30);
 
@@ -1082,6 +1126,7 @@ module kx_chip_tb;
     spi_write(ADDR_CTRL, 32'h0);
     idle_to = spi_last_rise + 3000 * clk_period;
     lock_begin(next_frame_row(spi_last_rise, 3300));
+    idle_until_lock();
     $display("%0.1f ns: CORE_RESET cleared, in_fp of row %0d comes during initialization, lock expected at row %0d",
              $realtime, frame_row, locks[locks.size() - 1].first_row);
 
@@ -1246,6 +1291,10 @@ module kx_chip_tb;
       request_at(connect_request(7 - k, 200 + k, (2 * k + 3) % PORTS, 240 + k), 333, CODE_OK, result);
     check_diagnostic(result.slot, 4'b0000);
 
+    // scans that start on slots where input 6 is already a source
+    for (int k = 0; k < 4; k++)
+      request_at(connect_request(6, 110 + k, k, 120 + k), 150, CODE_OK, result);
+
     // disconnects
     request(disconnect_request(1, 20), CODE_OK, result);
     request(disconnect_request(2, 100), CODE_OK, result);
@@ -1278,8 +1327,8 @@ module kx_chip_tb;
     end
     wait_rows(2);
 
-    // the scan lasts 1512/n slot periods, so aim its end at the slot plus a step
-    scan = 1512 / path_units;
+    // a disconnect scan lasts 504 slot periods, so aim its end at the slot plus a step
+    scan = SLOTS;
     foreach (slots[k])
       request_in_period(disconnect_request(ports[k], columns[k]), (slots[k] - scan - (k - 4) + 5 * 540) % 540, CODE_OK, result);
     drain(4);
@@ -1288,7 +1337,8 @@ module kx_chip_tb;
 
   // Parity injection: the written slot's egress writes are blocked, so the
   // older connection in that slot freezes, PARITY and PARITY_SLOT record the
-  // fabric's find, and later scans end with PARITY.
+  // fabric's find, and later scans end with PARITY. Then each of the four
+  // slices goes bad on its own, with a core soft reset before each.
   task automatic test_parity();
     result_t result;
     result_t shared;
@@ -1298,6 +1348,9 @@ module kx_chip_tb;
     bit [3:0] changed;
     bit [31:0] value;
     longint first_row;
+    longint frame_row;
+    longint reset_row;
+    longint lock_row;
     start_run(1'b0);
     wait_init_done(30);
     set_port_enable(8'hFF);
@@ -1343,12 +1396,41 @@ module kx_chip_tb;
     request(connect_request(6, 1, 5, 1), CODE_PARITY, result);
     request(disconnect_request(3, 9), CODE_PARITY, result);
     request(connect_request(3, 252, 5, 1), CODE_RANGE, result);
+
+    // one bad slice at a time: a disconnect within pair k rewrites slice k
+    // alone, and the next scan must still end with PARITY
+    for (int k = 0; k < SLICES; k++) begin
+      frame_row = next_frame_row($realtime, 3500 + 200);
+      core_reset_until(frame_row, reset_row);
+      if (k == 0)
+        require_checked(first_row, reset_row - 3, "rows around the parity error");
+      else
+        require_checked(lock_row, reset_row - 3, $sformatf("rows before slice %0d", k));
+      lock_row = frame_row;
+      clear_status(32'h1 << STATUS_PARITY);
+      parity_expected = 1'b0;
+      connect(2 * k, 20 + k, 2 * k + 1, 40 + k, result);
+      spi_write(ADDR_CTRL, CTRL_PARITY_INJECT);
+      parity_inject = 1'b1;
+      request(disconnect_request(2 * k + 1, 40 + k), CODE_OK, injected);
+      spi_write(ADDR_CTRL, 32'h0);
+      parity_inject = 1'b0;
+      parity_expected = 1'b1;
+      for (int m = 0; m < SLICES; m++)
+        if (slice_good(table_model.word[injected.slot], m) != (m != k))
+          fail($sformatf("model: disconnect in pair %0d leaves slice %0d %s", k, m, (m != k) ? "bad" : "good"));
+      request(connect_request(2 * k + 1, 60, 2 * k, 61), CODE_PARITY, result);
+      spi_read(ADDR_PARITY_SLOT, value);
+      if (value[8:0] != injected.slot || value[11:10] != k)
+        fail($sformatf("PARITY_SLOT %08x, expected slot %0d slice %0d", value, injected.slot, k));
+    end
     drain(3);
-    require_checked(first_row, current_row() - 6, "rows around the parity error");
+    require_checked(lock_row, current_row() - 6, "rows after the last bad slice");
   endtask
 
   // Port enables: ports enabled only after initialization, enables changed in
-  // mid-traffic, and a disconnect on a disabled bank pair (R4).
+  // mid-traffic with every port disabled once beside its enabled partner, and
+  // a disconnect on a disabled bank pair (R4).
   task automatic test_port_enable();
     result_t result;
     longint first_row;
@@ -1361,20 +1443,25 @@ module kx_chip_tb;
     connect(5, 60, 6, 70, result);
     connect(1, 100, 7, 8, result);
     connect(4, 4, 3, 200, result);
-    wait_rows(2);
+
+    // every source also feeds an output of the other parity
+    connect(1, 11, 4, 12, result);
+    connect(3, 33, 0, 34, result);
+    connect(7, 77, 2, 78, result);
+    connect(0, 90, 5, 91, result);
+    connect(2, 22, 1, 23, result);
+    connect(6, 66, 7, 67, result);
 
     // every port at once
     set_port_enable(8'hFF);
     wait_rows(5);
 
-    // a disabled source sends 0xFF on its connections
-    set_port_enable(8'hDF);
+    // disabled sources and outputs beside enabled partners, odd ports first
+    set_port_enable(8'h55);
     wait_rows(4);
     set_port_enable(8'hFF);
     wait_rows(4);
-
-    // a disabled output beside an enabled partner
-    set_port_enable(8'hFB);
+    set_port_enable(8'hAA);
     wait_rows(4);
     set_port_enable(8'hFF);
     wait_rows(4);
@@ -1434,6 +1521,7 @@ module kx_chip_tb;
     spi_write(ADDR_CTRL, 32'h0);
     idle_to = spi_last_rise + 3000 * clk_period;
     lock_begin(next_frame_row(spi_last_rise, 3300));
+    idle_until_lock();
     wait_init_done(30);
     connect(3, 3, 6, 6, result);
     drain(3);

@@ -4,14 +4,18 @@
 #
 # Port budgets count from the mean register arrival of each port's clock (at_mean_arrival), and are
 # derived from the chip's pin budgets by moving them across the pads. At the chip the clock and the data
-# both pass an input pad, so the data pad adds and the clock pad subtracts. With d_in and d_clk the
+# both pass an input pad, so the data pad adds and the clock pad subtracts. An output pad adds to the
+# outside path, so it lowers the setup budget and raises the hold budget. With d_in and d_clk the
 # sg13g2_IOPadIn pad-to-core delays, d_out the output pad delay into 10 pF, 5% derates and L the
-# partition's own insertion delay (assumed between 0 and 2.5 ns, checked at clock tree synthesis):
+# partition's own insertion delay (the mean register arrival, taken between 0 and 2.5 ns):
 #
 #   input  max  = chip max + d_in(slow, fall, late) - d_clk(slow, rise, early) - L(min)
 #   input  min  = chip min + d_in(fast, early) - d_clk(fast, late) - L(max)
 #   output max  = chip max + d_clk(slow, late) + d_out(slow, late) + L(max)
-#   output min  = chip min - d_clk(fast, early) - d_out(fast, early) - L(min)
+#   output min  = chip min + d_clk(fast, early) + d_out(fast, early) + L(min)
+#
+# The routed tree lies well inside that range: line_clk registers arrive at 0.60 ns (fast) to 1.36 ns
+# (slow) on average, spi_sclk registers at 0.37 to 0.85 ns.
 #
 # Pad delays from the IO Liberty (slow_1p08V_3p0V_125C, fast_1p32V_3p6V_m40C), in ns:
 #
@@ -22,13 +26,13 @@
 # which give, rounded outwards:
 #
 #   in_data, in_fp       line_clk   max 13.0 + 0.776 - 0.097 - 0   = 13.7
-#                                   min  2.0 + 0.039 - 0.043 - 2.5 = -0.5
+#                                   min  2.0 + 0.039 - 0.043 - 2.5 = -0.6
 #   out_data, out_fp     line_clk   max 13.7202 + 0.107 + 4.523 + 2.5 = 20.9
-#                                   min  0.0 - 0.039 - 1.433 - 0   = -1.5
+#                                   min  0.0 + 0.039 + 1.433 + 0   = 1.4
 #   spi_mosi, spi_cs_n   spi_sclk   max 80.0 + 0.776 - 0.097 - 0   = 80.7
-#                                   min  0.0 + 0.039 - 0.043 - 2.5 = -2.5
+#                                   min  0.0 + 0.039 - 0.043 - 2.5 = -2.6
 #   spi_miso, _en        spi_sclk   max 80.0 + 0.107 + 4.668 + 2.5 = 87.3
-#                                   min  0.0 - 0.039 - 0.796 - 0   = -0.9
+#                                   min  0.0 + 0.039 + 0.796 + 0   = 0.8
 
 if {[info exists kx_mode]} {
   set mode $kx_mode
@@ -71,21 +75,58 @@ if {$mode eq "func"} {
 }
 
 # Pads at every port
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+# The partition's timing views are written without the driving cell, since write_timing_model would count
+# it into every arc and the top times the pads itself.
+if {![info exists kx_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+}
 set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
+
+# Return the scan data pins of the chain head on an in_data pin: on its net, or behind the delay cell that
+# the flow puts there after the clock tree
+proc chain_heads {port} {
+  set net [get_nets [get_full_name $port]]
+  set heads [get_pins -quiet -of_objects $net -filter {lib_pin_name == SCD}]
+  foreach pin [get_pins -quiet -of_objects $net -filter {lib_pin_name == A}] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match {*scan_head_delay_*} [get_full_name $cell]]} {
+      set delayed [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+      set heads [concat $heads [get_pins -quiet -of_objects $delayed -filter {lib_pin_name == SCD}]]
+    }
+  }
+  return $heads
+}
 
 # Line receive
 set line_inputs [get_ports {in_data[*] in_fp}]
 set line [at_mean_arrival line_clk]
 if {$mode eq "func"} {
   set_input_delay {*}$line -max 13.7 $line_inputs
-  set_input_delay {*}$line -min -0.5 $line_inputs
+  set_input_delay {*}$line -min -0.6 $line_inputs
 } else {
-  set_input_delay {*}$line -max 20.0 $line_inputs
-  set_input_delay {*}$line -min 0.0 $line_inputs
+  # In shift, in_data[k] is the scan input of chain k, which the tester times against the clock of that
+  # chain. Reference each port to the clock of the chain head on its net; in_fp, and a port without a
+  # head, stay on line_clk.
+  set head_clock [dict create]
+  foreach clock {clk line_clk spi_sclk} {
+    foreach cell [all_registers -clock $clock] { dict set head_clock [get_full_name $cell] $clock }
+  }
+  set shift_inputs [dict create line_clk [get_ports in_fp]]
+  foreach port [get_ports {in_data[*]}] {
+    set clock line_clk
+    foreach pin [chain_heads $port] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $head_clock $cell]} { set clock [dict get $head_clock $cell] }
+    }
+    dict lappend shift_inputs $clock $port
+  }
+  dict for {clock ports} $shift_inputs {
+    set_input_delay {*}[at_mean_arrival $clock] -max 20.0 $ports
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $ports
+  }
 }
 
 # Scan chain heads
@@ -95,7 +136,10 @@ if {$mode eq "func"} {
 # the 32 chain heads only, found on the in_data nets, since a line_clk input delay of 13.7 ns into a clk
 # register can meet no crossing bound. The checks between flops inside a chain stay.
 if {$mode eq "func"} {
-  set chain_heads [get_pins -quiet -of_objects [get_nets {in_data[*]}] -filter {lib_pin_name == SCD}]
+  set chain_heads {}
+  foreach port [get_ports {in_data[*]}] {
+    set chain_heads [concat $chain_heads [chain_heads $port]]
+  }
   if {[llength $chain_heads]} {
     set_disable_timing -from CLK -to SCD [get_cells -of_objects $chain_heads]
   }
@@ -105,7 +149,7 @@ if {$mode eq "func"} {
 set line_outputs [get_ports {out_data[*] out_fp}]
 if {$mode eq "func"} {
   set_output_delay {*}$line -max 20.9 $line_outputs
-  set_output_delay {*}$line -min -1.5 $line_outputs
+  set_output_delay {*}$line -min 1.4 $line_outputs
 } else {
   set_output_delay {*}$line -max 20.0 $line_outputs
   set_output_delay {*}$line -min 0.0 $line_outputs
@@ -117,9 +161,9 @@ set spi_outputs [get_ports {spi_miso spi_miso_en}]
 set spi [at_mean_arrival spi_sclk]
 if {$mode eq "func"} {
   set_input_delay {*}$spi -max 80.7 $spi_inputs
-  set_input_delay {*}$spi -min -2.5 $spi_inputs
+  set_input_delay {*}$spi -min -2.6 $spi_inputs
   set_output_delay {*}$spi -max 87.3 $spi_outputs
-  set_output_delay {*}$spi -min -0.9 $spi_outputs
+  set_output_delay {*}$spi -min 0.8 $spi_outputs
 } else {
   set_input_delay {*}$spi -max 20.0 $spi_inputs
   set_input_delay {*}$spi -min 0.0 $spi_inputs

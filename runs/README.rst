@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one flow run of ``kx_core`` or ``kx_chip`` at full size, made with ``make`` and ``NUM_CORES=8``.
-Timing is the slow corner (slow_1p08V_125C) with placement parasitics, ideal clocks, 5% OCV and 0.26 ns
-setup uncertainty, read by ``make timing`` from ``constraints/kx_core.sdc`` in the ``func`` mode and, where
-given, the ``shift`` mode (50 ns clocks). Hold is not repaired or judged before the clock tree. Nothing has
-been routed, so overflow and DRC are not measured yet.
+Up to ``place-6``, timing is the slow corner (slow_1p08V_125C) with placement parasitics, ideal clocks, 5%
+OCV and 0.26 ns setup uncertainty, read by ``make timing`` from ``constraints/kx_core.sdc`` in the ``func``
+mode and, where given, the ``shift`` mode (50 ns clocks). Hold is not repaired or judged before the clock
+tree. The ``route`` runs give the flow's own figures at global route (both corners, global-route
+parasitics, propagated clocks); for ``route-6`` they come from the routed database, extracted with the
+kit's rules and the capacitance scaled by 1.12 at the slow and 0.88 at the fast corner, one corner per
+session. Hold is the worst of both corners, and DRC the router's markers.
 
 =========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
 run        design              stage           WNS func/shift   TNS (ns)  hold   overflow  DRC    area
@@ -20,12 +23,26 @@ place-5    RTL of 09:57        3_place         +1.208 / +2.733  0.000     n/a   
 ci-3       RTL of 10:07        3_3_place_gp    n/a              n/a       n/a    n/a       n/a    outline 910 x 3,234 um, 45.5%
 place-6    RTL of 10:16        3_place         +0.707 / +2.395  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 45.5%
 chip-1     top, place-6 LEF    2_floorplan     n/a              n/a       n/a    n/a       n/a    die 1,610 x 3,944 um, 96 pads
+route-1    RTL of 10:25        5_1_grt         -0.13 / n/a      n/a       -0.08  0         n/a    outline 910 x 3,234 um, 48%
+route-2    same placement      5_1_grt         0.00 / n/a       0.000     n/a    0         n/a    same
+route-3    same placement      5_1_grt         -0.18 / n/a      -0.61     n/a    0         n/a    same
+route-4    same placement      6_1_fill        -1.986 / n/a     -9.1      -0.11  0         0      same, 25 antenna nets
+route-6    same placement      6_final         +0.221 / +2.817  0.000     -0.12  0         0      48%, 24,270 cells, 0 antenna nets
 =========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
 constraints (``place-1.rst``). The WNS figures of ``place-2`` and ``place-3`` were read with the constraints
 as they stand after ``place-2.rst``. Utilization is cells and macros over the core, from
 ``check_floorplan`` (45.5%) or the flow's report (46%), whose core area differs slightly.
+
+The ``route`` runs are recorded in ``route-1.rst``. They share the placement of 10:26 (RTL of 10:25) and
+start again at the clock tree or at global routing. ``route-5`` was stopped in detailed routing once the
+extracted timing of ``route-4`` was known. In ``route-6`` func hold is met at both corners (+0.000 ns at the
+fast corner, on ``spi_miso_en``), and shift hold misses by up to 0.116 ns at the fast corner on the
+scan data pins of chain heads, which nothing repairs in that run (see ``signoff-1.rst``). Its cell count
+leaves out 364,774 fill cells and counts 12 SRAMs, 432 antenna diodes, 994 clock buffers and inverters and
+4,580 repair buffers. ``runs/kx_core_route.png`` shows it (``make route-image``): SRAMs and cells in grey,
+Metal2 blue, Metal3 green, Metal4 violet and Metal5 yellow.
 
 The latest partition (``place-6``) has 20,604 placed cells (2,373 of them buffers) and 12 SRAMs, and
 2,834 scan flops in 32 chains. ``make ci-flow`` passed from an empty build folder in 146 s (``ci-2``) and
@@ -41,6 +58,8 @@ record        subject
 place-1       first placement of the full RTL, scan data paths in func
 pdn-1         Metal5 straps in the partition grid, macro supply pin check
 place-2       scan constraints in the flow and in shift (place-2 to place-6)
+route-1       clock tree, routing, antenna repair, port budgets and the routed repair (route-1 to route-6)
+signoff-1     full sign-off of the routed partition
 checks-1      the flow checks on bad inputs, ``make ci-flow`` at global placement and its time
 chip-1        first top floorplan: pad ring, partition placement and top grid
 early-1       sign-off early runs of both levels

@@ -1,4 +1,4 @@
-"""Layout picture of a placed block from its DEF."""
+"""Layout picture of a placed or routed block from its DEF."""
 
 import argparse
 import os
@@ -64,7 +64,8 @@ for cell in layout.each_cell():
 
 # Show cell outlines and supply straps only, each in a colour of its own, so the picture stays small
 view.clear_layers()
-colours = {"Metal5": 0xC8A000, "TopMetal1": 0xD04020, "TopMetal2": 0x2060D0}
+colours = {"Metal2": 0x40A0D0, "Metal3": 0x40B060, "Metal4": 0xB060C0, "Metal5": 0xC8A000, "TopMetal1": 0xD04020,
+           "TopMetal2": 0x2060D0}
 styles = [(DIE_AREA, 0xFFFFFF, 0x000000, 1), (OUTLINE, 0x9898B8, 0x606080, 0)]
 for name in arguments.layers.split(","):
     for number in sorted(layer_numbers(name)):

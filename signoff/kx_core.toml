@@ -29,22 +29,22 @@ reason = "scan flip-flops replace the plain ones after synthesis and are stitche
 [[timing.port]]
 name = ["in_data*", "in_fp"]
 modes = ["func"]
-input_ns = [-0.5, 13.7]
+input_ns = [-0.6, 13.7]
 
 [[timing.port]]
 name = ["out_data*", "out_fp"]
 modes = ["func"]
-output_ns = [-1.5, 20.9]
+output_ns = [1.4, 20.9]
 
 [[timing.port]]
 name = ["spi_mosi", "spi_cs_n"]
 modes = ["func"]
-input_ns = [-2.5, 80.7]
+input_ns = [-2.6, 80.7]
 
 [[timing.port]]
 name = ["spi_miso", "spi_miso_en"]
 modes = ["func"]
-output_ns = [-0.9, 87.3]
+output_ns = [0.8, 87.3]
 
 # Scan shift at 20 MHz, from the tester
 [[timing.port]]

@@ -49,5 +49,17 @@ export POST_DETAIL_PLACE_TCL = $(KX_ROOT)/flow/kx_core/eco.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(KX_ROOT)/flow/kx_core/clock_pre.tcl
 export POST_CTS_TCL = $(KX_ROOT)/flow/kx_core/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(KX_ROOT)/flow/kx_core/route_pre.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(KX_ROOT)/flow/kx_core/route_post.tcl
+
+# Detailed route and fill
+# Antenna repair after detailed routing needs free sites for its diodes, so fill comes after it
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(KX_ROOT)/flow/kx_core/route_eco.tcl

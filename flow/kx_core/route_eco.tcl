@@ -1,0 +1,57 @@
+# Timing repair on the routed wires
+# The channels beside the inner connection banks make some nets far longer than their global route
+# promised, so slack is repaired once more on extracted parasitics and the changed nets are routed again.
+set block [ord::get_db_block]
+
+# Remember every cell, to find what the repair adds, moves or resizes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Extract once and scale the capacitance to each corner's RC, as sign-off does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set raw $::env(RESULTS_DIR)/5_2_eco.spef
+write_spef $raw
+set in [open $raw r]
+set text [read $in]
+close $in
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set out [open $::env(RESULTS_DIR)/5_2_eco_$corner.spef w]
+  puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $out
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+}
+file delete $raw
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair slew, setup and hold, and legalize
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+detailed_placement
+
+# Take the wires off every net of a new, moved or resized cell
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+utl::report "Route ECO: $touched cells added, moved or resized"
+global_route -end_incremental
+
+# Route again, and repair the antennas of the new wires
+detailed_route {*}$::all_args
+if {[repair_antennas]} {
+  detailed_route {*}$::all_args
+}
+global_connect

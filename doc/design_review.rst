@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and the plan was changed before the RTL was written. A second reading of the plan against the requirements added findings S1 to S4. The last column names the testbench run (``kx_chip_tb``, by its plusargs) or the script that covers each finding. Findings that a bench run covers were seen to fail that run only where the table says so.
+The architecture was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and the plan was changed before the RTL was written. A second reading of the plan against the requirements added findings S1 to S4. The last column names the testbench run (``kx_chip_tb``, by its plusargs) or the script that covers each finding. A run is named where its checks compare exactly what the fix protects, so the run would fail without the fix. The runs were not repeated on RTL with each fix removed, except where the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The architecture was reviewed before design work by reviewers who had no part in
      - A disconnect fill overwritten by a write already in the pipeline: the fabric reads the old word at T, the clear lands at T+2, the fill at T+5, and the old byte is written at T+6, leaving a frozen byte on an unconnected column.
      - medium
      - The fill starts at least 8 cycles after the cleared word is written.
-     - ``test=requests``: disconnects at many slot positions, each column checked for 0xFF two rows later.
+     - ``test=disconnect``: disconnects timed so that DONE lands 49 down to 1 cycles after the fabric read of the slot, in 3-cycle steps, each column checked for 0xFF afterwards.
    * - R6
      - Columns 252 to 255 accepted: a connection to output column 253 takes a slot that is never read out, so a later legal connect can return NO_PATH (504 - 252 - 252 = 0 free slots), and input column 253 reads words that are never written.
      - medium
@@ -46,7 +46,7 @@ The architecture was reviewed before design work by reviewers who had no part in
      - Reset flops inside scan chains: shifting a 1 into the soft-reset bit or a reset synchronizer clears the other chains during shift, so the scan output does not match.
      - medium
      - Under ``test_mode`` every asynchronous reset pin is driven from ``rst_n`` directly, and ``rst_n`` is held high in shift.
-     - ``test=test_mode`` (soft resets have no effect under ``test_mode``); the scan shift simulation through every chain once chains are stitched.
+     - ``test=test_mode``: soft resets have no effect under ``test_mode``, and act once it falls. The scan shift simulation through every chain is not written yet.
    * - R8
      - The output plane selects had no path to the fabric: only the 60 switch states were sent, but the select at T+5 needs the eight 2-bit selects of all four slices.
      - low
@@ -71,7 +71,7 @@ The architecture was reviewed before design work by reviewers who had no part in
      - A frame flag that reaches the receive FIFO during initialization waits at the head while later entries are lost. After initialization the core takes columns 0 to 3, then about column 152 as column 4, until the next flag. About one core reset in ten is hit.
      - high
      - Every FIFO entry, flags included, is read and discarded until initialization has ended, and only then does the core look for a frame flag.
-     - ``test=reset_core``: frame pulse placed inside the initialization window.
+     - ``test=reset_core``: the release is timed so that a frame pulse arrives during initialization.
    * - S2
      - Old connection words overwrite the egress fill: a pass reads a stale word just before initialization clears it and writes its byte into a column that the fill has already set to 0xFF. With random words at power-up the same happens after ``rst_n``.
      - high
@@ -86,4 +86,4 @@ The architecture was reviewed before design work by reviewers who had no part in
      - A connection word with bad parity is still used, and a later write-back to the same slot recomputes parity over the corrupted fields, which hides the error while the misrouting continues.
      - medium
      - A parity failure blocks every egress write of that slot (a corrupted input column or switch state can misroute a byte to another slice's output), records the slot and raises the interrupt. A scan that reads such a word ends with PARITY and writes nothing.
-     - ``test=parity`` (parity injected through CTRL.PARITY_INJECT)
+     - ``test=parity``: parity injected through CTRL.PARITY_INJECT into an occupied slot, whose older connection must then stop, and into each slice alone, after which a scan must end with PARITY.

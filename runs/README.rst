@@ -28,6 +28,7 @@ route-2    same placement      5_1_grt         0.00 / n/a       0.000     n/a   
 route-3    same placement      5_1_grt         -0.18 / n/a      -0.61     n/a    0         n/a    same
 route-4    same placement      6_1_fill        -1.986 / n/a     -9.1      -0.11  0         0      same, 25 antenna nets
 route-6    same placement      6_final         +0.221 / +2.817  0.000     -0.12  0         0      48%, 24,270 cells, 0 antenna nets
+place-7    f94b220, 2 units    3_place         +0.284 / +2.554  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 46%
 =========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -63,17 +64,6 @@ signoff-1     full sign-off of the routed partition
 checks-1      the flow checks on bad inputs, ``make ci-flow`` at global placement and its time
 chip-1        first top floorplan: pad ring, partition placement and top grid
 early-1       sign-off early runs of both levels
+synth-1       cell counts for each number of path-test units, and the choice of two
+place-7       placement with two path-test units
 ============  ===============================================================================
-
-Cell counts at first synthesis
-------------------------------
-
-From ``make cell-counts`` (Yosys, hierarchical, ABC area script), without the 12 SRAMs.
-
-==========  ======  =======  ==================  =====  ==============
-PATH_UNITS  cells   buffers  cells w/o buffers   flops  cell area um2
-==========  ======  =======  ==================  =====  ==============
-1           17,087  990      16,097              2,774  271,723
-2           18,138  1,042    17,096              2,891  284,948
-3           17,929  1,012    16,917              2,836  281,922
-==========  ======  =======  ==================  =====  ==============

@@ -106,7 +106,17 @@ scan replacement, floorplan and grid 16 s, global placement with stitching 87 s,
 ``ci-3``, with global placement taking 146 s, took 205 s. The placement's own 3_4 to 3_6 steps, the
 clock tree and routing are not part of it.
 
-Not tried on a bad input
-------------------------
+Routing layers and a pin in front of an SRAM
+--------------------------------------------
 
-The routing layer settings and a pin that faces an SRAM have not yet been given a bad input.
+Two more bad inputs on the ``place-7`` database. A copy of ``flow/kx_core/config.mk`` with
+``MAX_ROUTING_LAYER = TopMetal1``, and a copy of the database in which ``u_ingress_bank_0`` was moved to
+20 um from the west edge and ``in_data[0]`` placed in front of it::
+
+  RULE FAIL: MAX_ROUTING_LAYER must be Metal5 in .../config_tm1.mk
+  RULE FAIL: pin in_data[0] faces u_ingress_bank_0/u_macro within 40.0 um
+  RULE FAIL: pin in_data[5] faces u_ingress_bank_0/u_macro within 40.0 um
+
+The second copy also fails the halo rule (57 rows inside the bank's halo) and the pin order rule. Rules of
+the script not yet given a bad input: utilization, side-channel width and short-edge stand-off, a chain
+that mixes clock domains or ends on a synchronizer's first stage, and the chain count.

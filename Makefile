@@ -152,5 +152,14 @@ cell-counts:
 	done
 	scripts/cell_counts.sh $(BUILD)/reports/ihp-sg13g2/kx_core
 
+# Own checks: scan shift on the routed partition, four-state reset of the chip's RTL
+.PHONY: scan-sim reset-sim
+SCAN_NETLIST ?= $(CORE_RESULTS)/6_final.v
+scan-sim:
+	python3 scripts/scan_sim.py --netlist $(SCAN_NETLIST) --work build/own_checks/scan --jobs 2
+
+reset-sim:
+	scripts/reset_sim.sh build/own_checks/reset $(RESET_SWAP)
+
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

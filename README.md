@@ -26,7 +26,7 @@ The design is **not signed off**. Figures come from the runs named, at the commi
 | die aspect ratio | about 3:1 | 2.45:1 (1,610 x 3,944 um); 41 pads fix the long edge and the 784.48 um banks the short one | `chip-1`, d86c49a |
 | pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply), 8 I/O supply pads on the east edge | `chip-1`, d86c49a |
 | layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | routed on Metal1 to Metal5; partition grid as planned; top ring TopMetal2 north and south, TopMetal1 east and west | `route-6`, `chip-1` |
-| scan | chains on the port data pads, at most 32, each in one clock domain | 32 chains (26 `clk`, 5 `line_clk`, 1 `spi_sclk`) | `route-6`, a76d127 |
+| scan | chains on the port data pads, at most 32, each in one clock domain | 32 chains (26 `clk`, 5 `line_clk`, 1 `spi_sclk`), all 2,834 scan flops flushed in shift by `make scan-sim` | `route-6`, `checks-2` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.05%, fed from its TopMetal1 pins; `kx_chip` not run | `signoff-1`, a76d127 |
 | DC electromigration | supply pads and ring within the technology's limits | not run | |
 | DRC and LVS | no marker, no waiver | `kx_core` LVS passes; DRC: no marker in seven of eight decks, the last did not finish; `kx_chip` not run | `signoff-1`, a76d127 |
@@ -73,7 +73,7 @@ The design is not signed off. The items below stand in signoff/pending, or are n
 - Mutants: 21 of 30 caught. The nine survivors act only on FIFO-full logic (the clocks are locked, so neither line FIFO can fill), on registers reloaded before use, on clock-gate enables (power only) or on reads overwritten before capture.
 - Shift hold at the 32 chain heads (-0.116 ns at the fast corner in `route-6`); the delay cells that the clock-tree script now inserts are not yet routed.
 - The top level has a floorplan and grid only: no placement, routing, seal ring, fill, timing with the partition's views, IR drop or current check yet.
-- The project's own scripts for scan shift simulation, four-state reset simulation, flat timing, the floorplan note of connection-to-write latency, and the pad and ring current check are not written yet.
+- The project's own scan shift simulation (`make scan-sim`) and four-state reset simulation (`make reset-sim`) pass (runs/checks-2.rst); the routed pass of the scan simulation is on the three-unit netlist. Flat timing, the floorplan note of connection-to-write latency and the pad and ring current check are not written yet.
 - Plane 2 of the space stage is never chosen with the specification's first-fit order: every single-slot permutation fits in planes 0 and 1, so no bench run reaches it.
 
 RTL freeze has not been declared.

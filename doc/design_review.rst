@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and the plan was changed before the RTL was written. A second reading of the plan against the requirements added findings S1 to S4. The last column names the testbench run (``kx_chip_tb``, by its plusargs) or the script that covers each finding. A run is named where its checks compare exactly what the fix protects, so the run would fail without the fix. The runs were not repeated on RTL with each fix removed, except where the table says so.
+The architecture was reviewed before design work, from the requirements and the plan alone. Each finding below comes with the case that fails, and the plan was changed before the RTL was written. A second reading of the plan against the requirements added findings S1 to S4. The last column names the testbench run (``kx_chip_tb``, by its plusargs) or the script that covers each finding. A run is named where its checks compare exactly what the fix protects, so the run would fail without the fix. The runs were not repeated on RTL with each fix removed.
 
 .. list-table::
    :header-rows: 1

@@ -29,6 +29,7 @@ route-3    same placement      5_1_grt         -0.18 / n/a      -0.61     n/a   
 route-4    same placement      6_1_fill        -1.986 / n/a     -9.1      -0.11  0         0      same, 25 antenna nets
 route-6    same placement      6_final         +0.221 / +2.817  0.000     -0.12  0         0      48%, 24,270 cells, 0 antenna nets
 place-7    f94b220, 2 units    3_place         +0.284 / +2.554  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 46%
+route-7    place-7             6_final         +0.054 / +2.673  0.000     -0.005 0         0      48.2%, 24,474 cells, 0 antenna nets
 =========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -42,7 +43,7 @@ extracted timing of ``route-4`` was known. In ``route-6`` func hold is met at bo
 fast corner, on ``spi_miso_en``), and shift hold misses by up to 0.116 ns at the fast corner on the
 scan data pins of chain heads, which nothing repairs in that run (see ``signoff-1.rst``). Its cell count
 leaves out 364,774 fill cells and counts 12 SRAMs, 432 antenna diodes, 994 clock buffers and inverters and
-4,580 repair buffers. ``runs/kx_core_route.png`` shows it (``make route-image``): SRAMs and cells in grey,
+4,580 repair buffers. ``make route-image`` draws it: SRAMs and cells in grey,
 Metal2 blue, Metal3 green, Metal4 violet and Metal5 yellow.
 
 The latest partition (``place-6``) has 20,604 placed cells (2,373 of them buffers) and 12 SRAMs, and
@@ -66,4 +67,5 @@ chip-1        first top floorplan: pad ring, partition placement and top grid
 early-1       sign-off early runs of both levels
 synth-1       cell counts for each number of path-test units, and the choice of two
 place-7       placement with two path-test units
+route-7       the routed partition with two path-test units and the chain-head delay cells
 ============  ===============================================================================

@@ -4,7 +4,7 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 <img src="runs/kx_core_route.png" alt="Routed kx_core" width="140">
 
-The routed partition (run `route-6`): connection banks at both short ends, ingress banks on the west edge and egress banks on the east edge, logic in the middle column, Metal4 violet and Metal5 yellow.
+The routed partition (run `route-7`): connection banks at both short ends, ingress banks on the west edge and egress banks on the east edge, logic in the middle column, Metal4 violet and Metal5 yellow.
 
 ## Targets and measured results
 
@@ -12,8 +12,8 @@ The design is **not signed off**. Figures come from the runs named, at the commi
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | routed `kx_core`: +0.221 ns func, +2.817 ns shift; placed with `PATH_UNITS` 2: +0.284 ns func, +2.554 ns shift | `route-6` (RTL of 63104c3, `PATH_UNITS` 3, flow of a76d127); `place-7` (f94b220) |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | func +0.001 ns; shift -0.116 ns on the 32 chain heads (fix in the flow, not yet routed) | `route-6`, a76d127 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | routed `kx_core`: +0.054 ns func, +2.673 ns shift; placed: +0.284 ns func | `route-7` and `place-7` (RTL of f94b220, `PATH_UNITS` 2, flow of a76d127) |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | -0.005 ns on one egress bank data input, func and shift | `route-7` |
 | line inputs | 2 to 13 ns after `line_clk` at the pad | budgets in the constraints, held by sign-off's sdc check; the top is not timed yet | `make early`, a76d127 |
 | line outputs | valid within 12 ns into 10 pF | budgets in the constraints; the top is not timed yet | `make early`, a76d127 |
 | SPI | 40% of the period in and out | budgets in the constraints; the top is not timed yet | `make early`, a76d127 |
@@ -25,7 +25,7 @@ The design is **not signed off**. Figures come from the runs named, at the commi
 | starting utilization | 52% | 45.5% placed, since the connection banks set the core width | `place-6`, d86c49a |
 | die aspect ratio | about 3:1 | 2.45:1 (1,610 x 3,944 um); 41 pads fix the long edge and the 784.48 um banks the short one | `chip-1`, d86c49a |
 | pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply), 8 I/O supply pads on the east edge | `chip-1`, d86c49a |
-| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | routed on Metal1 to Metal5; partition grid as planned; top ring TopMetal2 north and south, TopMetal1 east and west | `route-6`, `chip-1` |
+| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | routed on Metal1 to Metal5 (2.21 m of wire, none above Metal5); partition grid as planned; top ring TopMetal2 north and south, TopMetal1 east and west | `route-7`, `chip-1` |
 | scan | chains on the port data pads, at most 32, each in one clock domain | 32 chains (26 `clk`, 5 `line_clk`, 1 `spi_sclk`), all 2,834 scan flops flushed in shift by `make scan-sim` | `route-6`, `checks-2` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.05%, fed from its TopMetal1 pins; `kx_chip` not run | `signoff-1`, a76d127 |
 | DC electromigration | supply pads and ring within the technology's limits | not run | |
@@ -71,7 +71,7 @@ which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,desi
 The design is not signed off. The items below stand in signoff/pending, or are not yet run:
 
 - Mutants: 21 of 30 caught. The nine survivors act only on FIFO-full logic (the clocks are locked, so neither line FIFO can fill), on registers reloaded before use, on clock-gate enables (power only) or on reads overwritten before capture.
-- Shift hold at the 32 chain heads (-0.116 ns at the fast corner in `route-6`); the delay cells that the clock-tree script now inserts are not yet routed.
+- The routed partition with two path-test units (`route-7`) misses hold by 5 ps on one egress bank input at the fast corner, has two hold buffers 1% over their capacitance limit and three clock pins with a 215 ps edge at the typical corner; DRC, LVS and the rest of its sign-off have not been run. The full sign-off so far (`signoff-1`) is of the three-unit partition.
 - The top level has a floorplan and grid only: no placement, routing, seal ring, fill, timing with the partition's views, IR drop or current check yet.
 - The project's own scan shift simulation (`make scan-sim`) and four-state reset simulation (`make reset-sim`) pass (runs/checks-2.rst); the routed pass of the scan simulation is on the three-unit netlist. Flat timing, the floorplan note of connection-to-write latency and the pad and ring current check are not written yet.
 - Plane 2 of the space stage is never chosen with the specification's first-fit order: every single-slot permutation fits in planes 0 and 1, so no bench run reaches it.

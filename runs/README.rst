@@ -43,10 +43,9 @@ extracted timing of ``route-4`` was known. In ``route-6`` func hold is met at bo
 fast corner, on ``spi_miso_en``), and shift hold misses by up to 0.116 ns at the fast corner on the
 scan data pins of chain heads, which nothing repairs in that run (see ``signoff-1.rst``). Its cell count
 leaves out 364,774 fill cells and counts 12 SRAMs, 432 antenna diodes, 994 clock buffers and inverters and
-4,580 repair buffers. ``make route-image`` draws it: SRAMs and cells in grey,
-Metal2 blue, Metal3 green, Metal4 violet and Metal5 yellow.
+4,580 repair buffers. ``runs/kx_core_route.png`` now shows ``route-7`` (``route-7.rst``).
 
-The latest partition (``place-6``) has 20,604 placed cells (2,373 of them buffers) and 12 SRAMs, and
+The three-unit partition of ``place-6`` has 20,604 placed cells (2,373 of them buffers) and 12 SRAMs, and
 2,834 scan flops in 32 chains. ``make ci-flow`` passed from an empty build folder in 146 s (``ci-2``) and
 205 s (``ci-3``). ``runs/kx_core_place.png`` shows the placement of ``place-6`` (``make image``): cells in
 grey, the SRAMs with their Metal5 stripes, the Metal5 core straps in yellow and the TopMetal1 straps in red.

@@ -127,6 +127,18 @@ timing:
 	  openroad -exit -no_splash -log $(CORE_REPORTS)/timing_$(STAGE)_$(MODE).log scripts/report_timing.tcl > /dev/null
 	grep -E '^timing|^worst slack|^tns' $(CORE_REPORTS)/timing_$(STAGE)_$(MODE).log
 
+# Connection-to-write latency and hop slack of every bank pair, on a routed database
+LATENCY_ODB ?= $(CORE_RESULTS)/6_final.odb
+LATENCY_SDC ?= constraints/kx_core_func.sdc
+LATENCY_WORK ?= build/latency_note
+.PHONY: latency-note
+latency-note:
+	mkdir -p $(LATENCY_WORK)
+	KX_ODB=$(LATENCY_ODB) KX_SDC=$(LATENCY_SDC) KX_WORK=$(LATENCY_WORK) openroad -exit -no_splash -threads 2 \
+	  -log $(LATENCY_WORK)/latency_note.log scripts/latency_note.tcl > /dev/null; result=$$?; \
+	grep -E '^latency_note' $(LATENCY_WORK)/latency_note.log; \
+	test $$result -eq 0 && grep -q '^latency_note: PASS' $(LATENCY_WORK)/latency_note.log
+
 # Layout pictures of the placed and the routed partition
 image:
 	scripts/layout_image.sh $(CORE_RESULTS)/$(STAGE).odb runs/kx_core_place.png

@@ -43,3 +43,27 @@ Power
 In ``kx_core`` the grid has Metal1 rails on every row, Metal5 straps (2.2 um, centred between rails, at a 75.6 um pitch) and TopMetal1 straps, with the supply pins on TopMetal1. Metal5 stripes cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of every SRAM. In ``kx_chip`` an 8 um core ring and 10 um TopMetal2 straps at 100 um join the partition's TopMetal1 pins, and the ring is fed by the 12 core supply pads. The ring is TopMetal2 on its north and south sides and TopMetal1 on its east and west sides, since each side is drawn in its layer's preferred direction. The 8 I/O supply pads stand beside the egress outputs, one pair after each group of eight, where all 32 outputs switch together.
 
 The static IR-drop budget of 3% is shared between the levels, since their drops add: 2.0% for ``kx_core`` and 1.0% for ``kx_chip``.
+
+Connection-to-write latency
+---------------------------
+
+The latency and the hop slack below were measured on the routed partition of ``route-7`` (runs/route-7.rst,
+``PATH_UNITS`` = 2) with ``make latency-note`` at the slow corner (slow_1p08V_125C), with extracted
+parasitics and propagated clocks. The method and the failing inputs are in runs/checks-3.rst. Every bank
+pair writes port 2k at T+6 and port 2k+1 at T+7, which is 7 cycles after the connection read and the
+same for all four pairs. Each column gives the worst setup slack in ns of the hops captured at that edge.
+
+====  =======  =====  =====  =====  =====  =====  =====  =====  =====
+pair  latency  T+1    T+2    T+3    T+4    T+5    T+6    T+7    worst
+====  =======  =====  =====  =====  =====  =====  =====  =====  =====
+0     7        0.991  2.282  1.347  1.347  2.023  6.480  6.480  0.991
+1     7        0.965  2.134  1.356  1.356  2.838  6.136  6.136  0.965
+2     7        0.960  1.970  1.341  1.341  3.066  5.803  6.797  0.960
+3     7        1.121  1.224  1.332  1.332  2.570  6.559  6.559  1.121
+====  =======  =====  =====  =====  =====  =====  =====  =====  =====
+
+The worst hop of every pair is the read of a connection bank into its pin register, at about 1 ns, as the
+SRAM access leaves. The ingress bank reads (T+3 and T+4) come next at 1.3 ns. Of the three hops that cross
+the core, the word's parity check into the fabric's slot-valid register is the tightest (T+2, 1.2 ns for
+pair 3), while the ingress address paths of T+2 keep 4.6 to 5.5 ns and the fabric-to-egress hop (T+6)
+keeps more than 5.8 ns.

@@ -20,7 +20,7 @@ The design is **not signed off**. Figures come from the runs named, at the commi
 | throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports | bench `workload`, f94b220 |
 | chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks | bench `workload`, f94b220 |
 | route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5); 0.944 rows with n = 3 | bench `workload`, f94b220 and a6df070 |
-| fabric latency | at most 7 cycles, equal for every bank | 7 cycles by construction (specification, Datapath pipeline); the measured figure from the routed database is not made yet | |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.960 ns at the slow corner (doc/floorplan.rst, Connection-to-write latency) | `make latency-note` on `route-7`, `checks-3` |
 | size | about 30,000 cells (estimate) | 18,277 synthesized cells with `PATH_UNITS` 2, the value nearest 30,000 | `synth-1`, f94b220 |
 | starting utilization | 52% | 45.5% placed, since the connection banks set the core width | `place-6`, d86c49a |
 | die aspect ratio | about 3:1 | 2.45:1 (1,610 x 3,944 um); 41 pads fix the long edge and the 784.48 um banks the short one | `chip-1`, d86c49a |
@@ -73,7 +73,7 @@ The design is not signed off. The items below stand in signoff/pending, or are n
 - Mutants: 21 of 30 caught. The nine survivors act only on FIFO-full logic (the clocks are locked, so neither line FIFO can fill), on registers reloaded before use, on clock-gate enables (power only) or on reads overwritten before capture.
 - The routed partition with two path-test units (`route-7`) misses hold by 5 ps on one egress bank input at the fast corner, has two hold buffers 1% over their capacitance limit and three clock pins with a 215 ps edge at the typical corner; DRC, LVS and the rest of its sign-off have not been run. The full sign-off so far (`signoff-1`) is of the three-unit partition.
 - The top level has a floorplan and grid only: no placement, routing, seal ring, fill, timing with the partition's views, IR drop or current check yet.
-- The project's own scan shift simulation (`make scan-sim`) and four-state reset simulation (`make reset-sim`) pass (runs/checks-2.rst); the routed pass of the scan simulation is on the three-unit netlist. Flat timing, the floorplan note of connection-to-write latency and the pad and ring current check are not written yet.
+- The project's own scan shift simulation (`make scan-sim`) and four-state reset simulation (`make reset-sim`) pass (runs/checks-2.rst); the routed pass of the scan simulation is on the three-unit netlist. The floorplan note of connection-to-write latency (`make latency-note`) passes on `route-7`. Flat timing and the pad and ring current check are not written yet.
 - Plane 2 of the space stage is never chosen with the specification's first-fit order: every single-slot permutation fits in planes 0 and 1, so no bench run reaches it.
 
 RTL freeze has not been declared.

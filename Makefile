@@ -16,7 +16,7 @@ CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/base
 CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/base
 CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/base
 
-.PHONY: all ci ci-chip ci-core synth scan-replace floorplan place cts grt route finish resume core-views core-signoff chip-synth chip-floorplan \
+.PHONY: all ci ci-chip ci-core synth scan-replace floorplan place cts grt route finish resume eco core-views core-signoff chip-synth chip-floorplan \
   ci-flow check-flow check-floorplan core-abstract early early-core early-chip cell-counts timing image route-image clean
 
 all: place chip-floorplan
@@ -59,6 +59,19 @@ RESUME_finish = do-finish do-gds
 resume:
 	test -n "$(RESUME_$(FROM))"
 	$(CORE) $(RESUME_$(FROM))
+
+# Routed ECO of the partition, written as the flow variant eco beside the routed results
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_core/eco
+eco:
+	test -s $(CORE_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(CORE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(CORE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	KX_ECO_ODB=$(CORE_RESULTS)/6_final.odb $(CORE) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kx_core/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(CORE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Views of the routed partition for the top, one corner per session
 CORE_VIEWS = $(CORE_RESULTS)/views

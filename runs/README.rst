@@ -30,6 +30,7 @@ route-4    same placement      6_1_fill        -1.986 / n/a     -9.1      -0.11 
 route-6    same placement      6_final         +0.221 / +2.817  0.000     -0.12  0         0      48%, 24,270 cells, 0 antenna nets
 place-7    f94b220, 2 units    3_place         +0.284 / +2.554  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 46%
 route-7    place-7             6_final         +0.054 / +2.673  0.000     -0.005 0         0      48.2%, 24,474 cells, 0 antenna nets
+eco-1      route-7, ECO        6_0_eco         n/a              n/a       n/a    n/a       n/a    6 cells changed, stopped in DRT
 =========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -67,4 +68,5 @@ early-1       sign-off early runs of both levels
 synth-1       cell counts for each number of path-test units, and the choice of two
 place-7       placement with two path-test units
 route-7       the routed partition with two path-test units and the chain-head delay cells
+eco-1         routed ECO of route-7 for one hold pin, two loads and three clock pins
 ============  ===============================================================================

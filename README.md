@@ -71,7 +71,7 @@ which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,desi
 The design is not signed off. The items below stand in signoff/pending, or are not yet run:
 
 - Mutants: 21 of 30 caught. The nine survivors act only on FIFO-full logic (the clocks are locked, so neither line FIFO can fill), on registers reloaded before use, on clock-gate enables (power only) or on reads overwritten before capture.
-- The routed partition with two path-test units (`route-7`) misses hold by 5 ps on one egress bank input at the fast corner, has two hold buffers 1% over their capacitance limit and three clock pins with a 215 ps edge at the typical corner; DRC, LVS and the rest of its sign-off have not been run. The full sign-off so far (`signoff-1`) is of the three-unit partition.
+- The routed partition with two path-test units (`route-7`) misses hold by 5 ps on one egress bank input at the fast corner, has two hold buffers 1% over their capacitance limit and three clock pins with a 215 ps edge at the typical corner; DRC, LVS and the rest of its sign-off have not been run. The ECO stage for these items (`make eco`, runs/eco-1.rst) stops in detailed routing and has not yet given a database. The full sign-off so far (`signoff-1`) is of the three-unit partition.
 - The top level has a floorplan and grid only: no placement, routing, seal ring, fill, timing with the partition's views, IR drop or current check yet.
 - The project's own scan shift simulation (`make scan-sim`) and four-state reset simulation (`make reset-sim`) pass (runs/checks-2.rst); the routed pass of the scan simulation is on the three-unit netlist. The floorplan note of connection-to-write latency (`make latency-note`) passes on `route-7`. Flat timing and the pad and ring current check are not written yet.
 - Plane 2 of the space stage is never chosen with the specification's first-fit order: every single-slot permutation fits in planes 0 and 1, so no bench run reaches it.

@@ -26,7 +26,7 @@ The design is **not signed off**. Figures come from the runs named, at the commi
 | die aspect ratio | about 3:1 | 2.45:1 (1,610 x 3,944 um); 41 pads fix the long edge and the 784.48 um banks the short one | `chip-1`, d86c49a |
 | pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply), 8 I/O supply pads on the east edge | `chip-1`, d86c49a |
 | layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | routed on Metal1 to Metal5 (2.21 m of wire, none above Metal5); partition grid as planned; top ring TopMetal2 north and south, TopMetal1 east and west | `route-7`, `chip-1` |
-| scan | chains on the port data pads, at most 32, each in one clock domain | 32 chains (26 `clk`, 5 `line_clk`, 1 `spi_sclk`), all 2,834 scan flops flushed in shift by `make scan-sim` | `route-6`, `checks-2` |
+| scan | chains on the port data pads, at most 32, each in one clock domain | three units: 32 chains (26 `clk`, 5 `line_clk`, 1 `spi_sclk`), all 2,834 scan flops flushed in shift by `make scan-sim` on the routed netlist; two units: 31 chains, 2,890 flops flushed on the placed netlist | `route-6`, `place-7`, `checks-2` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.05%, fed from its TopMetal1 pins; `kx_chip` not run | `signoff-1`, a76d127 |
 | DC electromigration | supply pads and ring within the technology's limits | not run | |
 | DRC and LVS | no marker, no waiver | `kx_core` LVS passes; DRC: no marker in seven of eight decks, the last did not finish; `kx_chip` not run | `signoff-1`, a76d127 |

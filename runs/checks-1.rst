@@ -120,3 +120,94 @@ Two more bad inputs on the ``place-7`` database. A copy of ``flow/kx_core/config
 The second copy also fails the halo rule (57 rows inside the bank's halo) and the pin order rule. Rules of
 the script not yet given a bad input: utilization, side-channel width and short-edge stand-off, a chain
 that mixes clock domains or ends on a synchronizer's first stage, and the chain count.
+
+Channels, utilization and the remaining scan rules
+--------------------------------------------------
+
+Twelve copies of the ``place-7`` database (``3_place.odb``, ``PATH_UNITS`` = 2) were edited with odb in
+``openroad`` and kept under the same file name, so that the script judges them as legalized placements.
+Each was checked against the flow's own settings::
+
+  KX_ROOT=$PWD KX_ODB=COPY/3_place.odb KX_CONFIG=$PWD/flow/kx_core/config.mk \
+    scripts/check_floorplan.sh COPY/check_floorplan.log
+
+Two rules passed a bank that breaks the floorplan. The sizing of the core and ``flow/kx_core/floorplan.tcl``
+both measure the 40 um channel outside the bank's 10 um halo, so a connection bank must stand 50 um from
+the core edge, but the rule held the bank edge to 40 um. A bank with 45 um beside it, or 45 um below it at
+the short edge, passed. Both rules now compare with the channel plus the halo. The outer banks of the
+unedited database stand exactly 50.0 um off the short edges, so that rule has no margin.
+
+The chain walk followed only the first scan input that a flop's output reached. When a ``clk`` flop of
+chain 0 also fed a ``line_clk`` flop of chain 4, the walk stayed in chain 0 and the check reported only
+that chain 4 was cut, without naming the crossing. Every fork now fails. A chain that runs into another
+domain is reported once, with the number of flops outside its own domain, in place of one line per flop,
+and a flop whose clock reaches no port is named as such. The old rule printed ``chain 13 mixes  and
+spi_sclk`` for 118 flops when the head's clock pin was cut.
+
+=====================================================  ======  =====
+bad input                                              before  after
+=====================================================  ======  =====
+12,802 unplaced ``sg13g2_buf_16`` added, 66.0%         FAIL    FAIL
+outline 77 um wider on both long edges, 38.9%          FAIL    FAIL
+``u_conn_bank_1`` with 45.0 um east of it              PASS    FAIL
+``u_conn_bank_1`` with 30.0 um east of it              FAIL    FAIL
+``u_conn_bank_0`` 45.0 um off the south edge           PASS    FAIL
+a ``line_clk`` flop of chain 4 moved into chain 0      FAIL    FAIL
+a chain 0 flop fed from a ``line_clk`` flop            FAIL    FAIL
+a ``line_clk`` flop fed from a chain 0 flop            FAIL    FAIL
+first synchronizer stage moved to the end of chain 15  FAIL    FAIL
+every chain head cut from its ``in_data`` port         FAIL    FAIL
+chains 29 and 30 split onto ``in_data[32]`` and [33]   FAIL    FAIL
+clock pins of two chain flops cut                      FAIL    FAIL
+=====================================================  ======  =====
+
+The lines of each rule after the change, in the order of the table::
+
+  RULE FAIL: utilization 66.0% outside 40% to 65%
+  RULE FAIL: utilization 38.9% outside 40% to 65%
+  RULE FAIL: u_conn_bank_1/u_macro leaves side channels of 60.0 and 45.0 um, less than 50.0 um
+  RULE FAIL: u_conn_bank_1/u_macro leaves side channels of 75.0 and 30.0 um, less than 50.0 um
+  RULE FAIL: u_conn_bank_0/u_macro stands 45.0 um off the short edge, less than 50.0 um
+  RULE FAIL: chain 0 mixes clk and line_clk at u_line_rx/store\[140\]$_DFFE_PN0P_, 1 flop outside clk
+  RULE FAIL: chain 4 forks at u_line_rx/store\[140\]$_DFFE_PN0P_ into u_conn_ctrl_0/word\[31\]$_DFF_PN0_ and u_line_rx/store\[134\]$_DFFE_PN0P_
+  RULE FAIL: chain 4 mixes line_clk and clk at u_conn_ctrl_0/word\[31\]$_DFF_PN0_, 51 flops outside line_clk
+  RULE FAIL: chain 0 forks at u_conn_ctrl_0/word\[30\]$_DFF_PN0_ into u_conn_ctrl_0/word\[31\]$_DFF_PN0_ and u_line_rx/store\[134\]$_DFFE_PN0P_
+  RULE FAIL: chain 15 ends on the first synchronizer stage u_line_rx/u_sync_write_gray/stage\[0\]$_DFF_PN0_
+  RULE FAIL: 0 scan chains, allowed 1 to 32
+  RULE FAIL: 33 scan chains, allowed 1 to 32
+  RULE FAIL: chain 13 starts on u_spi/count\[2\]$_DFFE_PN0P_, whose clock reaches no port
+  RULE FAIL: chain 4 mixes line_clk and a clock that reaches no port at u_line_rx/store\[140\]$_DFFE_PN0P_, 1 flop outside line_clk
+
+Other rules failed as well where an edit broke them. The 30 um channel put two output buffers inside the
+bank's halo, each fork also leaves a chain that ends away from its scan output and 50 flops on no chain, the
+two new port pairs have no pins and so fail the pin order, and the copy without chain heads has all 2,890
+flops on no chain. The database from before stitching (``3_2_place_iop.odb``) does not make a zero-chain
+input. Scan replacement feeds each flop's scan input from its own D, so the 32 flops behind ``in_data`` form
+one-flop chains, and the check fails on their ends and on 2,858 flops on no chain.
+
+With both changes the unedited ``place-7`` database still passes at ``3_place`` (45.7%) and at
+``3_3_place_gp`` (45.6%), with side channels of 52.7 and 52.2 um and 31 chains that hold all 2,890 scan
+flops. No rule covers the 50 um gap between the two banks of a stack or the 60 um column of the ingress and
+egress banks. The upper chain bound can only be reached with ports that the pad table does not have, and
+the row form of the halo rule was not run again.
+
+Outline goal
+------------
+
+``scripts/outline_goal.py`` sizes the outline from the synthesis report of ``kx_core``, the SRAM and cell
+LEFs of the PDK, the floorplan targets in ``flow/kx_core/setup.tcl`` and the pad ring. On the synthesis
+of ``place-7`` it gives::
+
+  outline_goal: standard cells after scan replacement 327217.2 um2
+  outline_goal: core at 52% of the rows 628.38 x 3213.84 um (rows 629263.9 um2, keep-outs 1390244.1 um2)
+  outline_goal: core width floor of the connection stacks 884.48 um
+  outline_goal: goal partition 910.00 x 3234.00 um (904.64 um before rounding), rows 22.3% used, cells and macros 45.1% of the core
+  outline_goal: goal die 1610.00 x 3944.00 um, aspect ratio 2.45:1
+
+The estimate of scan replacement (2,896 flops at 14.5152 um2 each) is 6 um2 below the flow's own sizing
+at floorplan (327,223 um2). The script exits with status 1 on a missing report, on a copy of the report
+without the top module's chip area and on a copy that lists three 512x64 banks::
+
+  outline_goal: FAIL: cannot read .../missing.txt: No such file or directory
+  outline_goal: FAIL: .../synth_stat_no_total.txt has no chip area for the top module kx_core
+  outline_goal: FAIL: .../synth_stat_three_banks.txt lists 3 of RM_IHPSG13_1P_512x64_c2_bm_bist, expected 4

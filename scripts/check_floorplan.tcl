@@ -102,6 +102,9 @@ foreach object $objects {
   incr crowded
 }
 if {$crowded} { fail "$crowded $kind inside macro halos" }
+
+# Measure the channels from the macro edge, so they must hold the halo as well as the channel itself
+set channel [expr {$::kx(side_channel_min) + $::kx(halo)}]
 foreach inst $macros {
   if {![string match "*u_conn_bank*" [$inst getName]]} continue
   set box [$inst getBBox]
@@ -109,11 +112,11 @@ foreach inst $macros {
   set east [um [expr {[$core xMax] - [$box xMax]}]]
   set south [um [expr {[$box yMin] - [$core yMin]}]]
   set north [um [expr {[$core yMax] - [$box yMax]}]]
-  if {min($west, $east) < $::kx(side_channel_min)} {
-    fail [format "%s leaves side channels of %.1f and %.1f um" [$inst getName] $west $east]
+  if {min($west, $east) < $channel} {
+    fail [format "%s leaves side channels of %.1f and %.1f um, less than %.1f um" [$inst getName] $west $east $channel]
   }
-  if {min($south, $north) < $::kx(side_channel_min)} {
-    fail [format "%s stands %.1f um off the short edge" [$inst getName] [expr {min($south, $north)}]]
+  if {min($south, $north) < $channel} {
+    fail [format "%s stands %.1f um off the short edge, less than %.1f um" [$inst getName] [expr {min($south, $north)}] $channel]
   }
 }
 
@@ -198,20 +201,33 @@ for {set k 0} {$k < 64} {incr k} {
   incr chains
   set inst [lindex $heads 0]
   set domain [lindex [clock_source [$inst findITerm CLK]] 0]
+  if {$domain eq ""} { fail "chain $k starts on [$inst getName], whose clock reaches no port" }
   set length 0
   set visited [dict create]
+  set strays 0
   while {1} {
     incr length
     dict set visited [$inst getName] 1
     set this_domain [lindex [clock_source [$inst findITerm CLK]] 0]
-    if {$this_domain ne $domain} { fail "chain $k mixes $domain and $this_domain at [$inst getName]" }
-    set q [[$inst findITerm Q] getNet]
-    set next ""
-    foreach net [buffered_nets $q] {
-      if {[dict exists $scan_input [$net getName]]} { set next [lindex [dict get $scan_input [$net getName]] 0] }
+    if {$domain ne "" && $this_domain ne $domain && [incr strays] == 1} {
+      set stray [list [$inst getName] [expr {$this_domain eq "" ? "a clock that reaches no port" : $this_domain}]]
     }
+
+    # List every scan input that the flop feeds, since a fork can hide a crossing into another domain
+    set q [[$inst findITerm Q] getNet]
+    set next {}
+    foreach net [buffered_nets $q] {
+      if {[dict exists $scan_input [$net getName]]} { lappend next {*}[dict get $scan_input [$net getName]] }
+    }
+    if {[llength $next] > 1} {
+      fail "chain $k forks at [$inst getName] into [join [lmap flop $next {$flop getName}] { and }]"
+    }
+    set next [lindex $next 0]
     if {$next eq "" || [dict exists $visited [$next getName]]} break
     set inst $next
+  }
+  if {$strays} {
+    fail "chain $k mixes $domain and [lindex $stray 1] at [lindex $stray 0], $strays [expr {$strays > 1 ? "flops" : "flop"}] outside $domain"
   }
   incr stitched $length
   if {[is_first_sync_stage $inst]} { fail "chain $k ends on the first synchronizer stage [$inst getName]" }

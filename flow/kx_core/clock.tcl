@@ -135,6 +135,49 @@ foreach net [$block getNets] {
   }
 }
 
+# Give a buffer of its own to every register that the tree builder left on an inner net of the
+# tree, beside that net's leaf buffers, far from the driver. On route-7 three such registers, each at the
+# end of a wire of about 600 um on a level-6 net, saw a clock edge of up to 215 ps at the typical corner
+# (the limit is 150). The new buffer is a copy of a leaf buffer on the same net, so the register also
+# gains the leaf level's delay, as its neighbours on the leaves have it.
+set far_limit 200.0
+estimate_parasitics -placement
+set far_sinks 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set leaf_master ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+      # SRAMs hang on the leaves chosen above, and the pair gates head their own balanced branches
+    } elseif {[$master isSequential]} {
+      lappend registers $iterm
+    } elseif {[string match sg13g2_buf* [$master getName]]} {
+      set leaf_master [$master getName]
+    }
+  }
+  if {$leaf_master eq ""} continue
+  set origin [[$driver getInst] getLocation]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {(abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])) / double($dbu)}]
+    if {$distance <= $far_limit} continue
+    lassign [[$iterm getInst] getLocation] ix iy
+    utl::report [format "Clock: %s is %.0f um from the driver of %s" [$iterm getName] $distance [$net getName]]
+    insert_buffer -buffer_cell $leaf_master -load_pins [get_pins [$iterm getName]] \
+      -location [list [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]] \
+      -buffer_name far_clock_sink_$far_sinks -net_name far_clock_sink_$far_sinks
+    [$iterm getNet] setSigType CLOCK
+    incr far_sinks
+  }
+}
+utl::report "Clock: $far_sinks registers more than $far_limit um from an inner tree net's driver got a leaf buffer"
+
 # Buffer scan_en and test_mode, which reach every scan flop and reset bypass. The case analysis of func
 # holds them constant, so that the placement's repair left them unbuffered, and later repairs won't see
 # them either: leave a margin on slew and load for the longer wires of the routed design.

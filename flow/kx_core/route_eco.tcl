@@ -1,6 +1,7 @@
 # Timing repair on the routed wires
 # The channels beside the inner connection banks make some nets far longer than their global route
 # promised, so slack is repaired once more on extracted parasitics and the changed nets are routed again.
+# Slew and load are repaired at global routing, with margins for those longer wires.
 set block [ord::get_db_block]
 
 # Remember every cell, to find what the repair adds, moves or resizes
@@ -27,10 +28,13 @@ file delete $raw
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair slew, setup and hold, and legalize
+# Repair setup and hold, and legalize. The flow passes HOLD_SLACK_MARGIN to the stages up to global
+# routing only, so the margins are given here. The resizer has no wire estimate for a net that it creates
+# on the extracted design, and buffers that it added here for fanout or setup drove 400 fF through long
+# wires, so setup is repaired by sizing and pin swaps alone. Hold buffers stand beside their endpoint.
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 detailed_placement
 
 # Take the wires off every net of a new, moved or resized cell

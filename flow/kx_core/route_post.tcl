@@ -19,8 +19,13 @@ foreach {layer resistance capacitance} {
 }
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -slew_margin 30 -cap_margin 25 -verbose
 repair_timing_helper
+
+# Repair load again on the hold buffers, which are sized for delay: two of them drove a 400 um wire 1%
+# over their limit at sign-off's slow corner
+repair_design -slew_margin 30 -cap_margin 25 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Legalize what moved and route the nets that changed
 global_route -start_incremental

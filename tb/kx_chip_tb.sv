@@ -96,8 +96,15 @@ module kx_chip_tb;
     end
   endtask
 
-  // clocks: line_clk toggles on every third clk edge, delayed by the phase
+  // clocks: line_clk toggles on every third clk edge, delayed by the phase.
+  // A test can hold either clock low for whole periods while the other runs,
+  // since they are separate inputs of the chip.
   logic line_level = 1'b0;
+  int clk_hold_count = 0;
+  int line_hold_count = 0;
+  bit clk_on = 1'b1;
+  bit line_on = 1'b1;
+  longint line_rises = 0;
 
   function automatic void read_settings();
     void'($value$plusargs("test=%s", test_name));
@@ -109,12 +116,21 @@ module kx_chip_tb;
   initial begin : clocks
     int half_count;
     real phase_ns;
+    logic clk_level;
     read_settings();
     phase_ns = phase_ps / 1000.0;
     half_count = 0;
+    clk_level = 1'b0;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk_level = ~clk_level;
+      if (clk_level) begin
+        clk_on = clk_hold_count == 0;
+        if (!clk_on)
+          clk_hold_count--;
+      end
+      if (clk_on)
+        clk = clk_level;
       half_count++;
       if (half_count % 3 == 0) begin
         line_level = ~line_level;
@@ -122,7 +138,16 @@ module kx_chip_tb;
           begin
             automatic logic level = line_level;
             #(phase_ns);
-            line_clk = level;
+            if (level) begin
+              line_on = line_hold_count == 0;
+              if (!line_on)
+                line_hold_count--;
+            end
+            if (line_on) begin
+              line_clk = level;
+              if (level)
+                line_rises++;
+            end
           end
         join_none
       end
@@ -235,10 +260,18 @@ module kx_chip_tb;
   realtime idle_from = NEVER;
   realtime idle_to = 0;
 
+  // cleared while the output follows a clock stall, which the row and out_fp checks skip
+  bit judged = 1'b1;
+
   // stop trusting the output until the next out_fp
   function automatic void break_sync();
     epoch++;
     synced = 1'b0;
+  endfunction
+
+  function automatic void stop_judging();
+    judged = 1'b0;
+    break_sync();
   endfunction
 
   always @(posedge line_clk) begin
@@ -254,11 +287,11 @@ module kx_chip_tb;
     ring_data[index] = out_data;
     ring_fp[index] = out_fp;
     ring_epoch[index] = epoch;
-    ring_valid[index] = !test_mode;
+    ring_valid[index] = !test_mode && judged;
     if ($realtime >= idle_from && $realtime <= idle_to && !test_mode)
       if (out_data != 32'hFFFF_FFFF || out_fp != 1'b0)
         fail($sformatf("transmitter not idle: out_data %08x out_fp %0d", out_data, out_fp));
-    if (out_fp == 1'b1) begin
+    if (judged && out_fp == 1'b1) begin
       relative = e - (stream_edge + 1) - 2 * ROW_LINE_CLOCKS;
       frame = (relative >= 0) ? relative / FRAME_LINE_CLOCKS : -1;
       extra = relative - frame * FRAME_LINE_CLOCKS;
@@ -277,7 +310,7 @@ module kx_chip_tb;
         if (extra > fp_extra_max)
           fp_extra_max = int'(extra);
       end
-    end else if (synced && sync_epoch == epoch && e == next_fp_edge) begin
+    end else if (judged && synced && sync_epoch == epoch && e == next_fp_edge) begin
       fail($sformatf("out_fp missing at line edge %0d", e));
       synced = 1'b0;
     end
@@ -821,6 +854,90 @@ module kx_chip_tb;
     return row_of_cycle(cycle_at($realtime));
   endfunction
 
+  // hold clk low for whole periods; the core falls behind the line side
+  task automatic hold_clk(int periods);
+    clk_hold_count = periods;
+    wait (clk_hold_count == 0);
+    @(posedge clk);
+  endtask
+
+  // hold line_clk low for whole periods; the ingress stream pauses with it,
+  // and the bench's core time follows the stream
+  task automatic hold_line(int periods);
+    line_hold_count = periods;
+    core_origin += periods * line_period;
+    wait (line_hold_count == 0);
+    @(posedge line_clk);
+  endtask
+
+  // Hold LINE_RESET and release it 16 line clocks before a frame's in_fp;
+  // the core relocks on that frame's flag in lock_row
+  task automatic line_reset_until_frame(output longint lock_row);
+    realtime fp_time;
+    spi_break_on_last = 1'b1;
+    spi_write(ADDR_CTRL, CTRL_LINE_RESET);
+    lock_break(spi_last_rise);
+    judged = 1'b1;
+    idle_from = spi_last_rise + 60 * clk_period;
+    idle_to = NEVER;
+    lock_row = next_frame_row($realtime + 0.5 * ROW_CYCLES * clk_period, 0);
+    fp_time = time_of_cycle(lock_row * ROW_CYCLES - CORE_LAG);
+    wait_until(fp_time - 16 * line_period - SPI_PERIOD * 39.5);
+    spi_write(ADDR_CTRL, 32'h0);
+    idle_to = spi_last_rise;
+    lock_begin(lock_row);
+    $display("%0.1f ns: LINE_RESET cleared, relock at row %0d", $realtime, lock_row);
+  endtask
+
+  function automatic bit [3:0] nibble_at(longint e, int port);
+    return ring_data[int'(e % RING)][4 * port +: 4];
+  endfunction
+
+  function automatic bit [7:0] byte_at(longint row_edge, int port, int column);
+    return {nibble_at(row_edge + 2 * column, port), nibble_at(row_edge + 2 * column + 1, port)};
+  endfunction
+
+  // first edge from `from` on where a port starts an egress row: a nonzero
+  // nibble, then the 36 zero nibbles of columns 0 to 17
+  function automatic longint row_start_after(longint from, int port);
+    bit zeros;
+    for (longint e = from; e + 2 * STUFF_COLUMNS <= capture_edge; e++) begin
+      if (nibble_at(e - 1, port) == 4'h0)
+        continue;
+      zeros = 1'b1;
+      for (int n = 0; n < 2 * STUFF_COLUMNS; n++)
+        if (nibble_at(e + n, port) != 4'h0)
+          zeros = 1'b0;
+      if (zeros)
+        return e;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_edge(longint e);
+    wait (line_rises > e);
+    #(OUTPUT_SAMPLE + 1.0);
+  endtask
+
+  // Stop line_clk after the low nibble of a column 0 to 17 of the egress row
+  // that starts at row_edge. The transmit FIFO must then hold the next four
+  // entries, which come out first when the clock returns, followed by a
+  // TU-12 column that the core read out during the stall.
+  task automatic transmit_stall(longint row_edge, int column, int periods, int idle_port, output longint stop_edge);
+    stop_edge = row_edge + 2 * column + 1;
+    wait (line_rises > stop_edge);
+    hold_line(periods);
+    wait_edge(stop_edge + 9);
+    for (longint e = stop_edge + 1; e <= stop_edge + 8; e++)
+      if (ring_data[int'(e % RING)] != 32'h0)
+        fail($sformatf("line_clk stall after column %0d: nibble %0d after the stall is %08x, expected the zeros of column %0d",
+                       column, e - stop_edge, ring_data[int'(e % RING)], column + (e - stop_edge + 1) / 2));
+    if (nibble_at(stop_edge + 9, idle_port) != 4'hF)
+      fail($sformatf("line_clk stall after column %0d: port %0d sends %x after four held entries, expected a TU-12 column",
+                     column, idle_port, nibble_at(stop_edge + 9, idle_port)));
+    $display("%0.1f ns: line_clk held %0d periods after column %0d, four entries came out after it", $realtime, periods, column);
+  endtask
+
   // let the row checks catch up with everything sent so far
   task automatic drain(int rows);
     wait_rows(rows + 6);
@@ -857,7 +974,7 @@ module kx_chip_tb;
     table_model = new();
     egress_model = new(seed);
     if (!(test_name inside {"workload", "reset_chip", "reset_line", "reset_core", "spi_abort", "requests",
-                            "disconnect", "parity", "port_enable", "test_mode", "align"})) begin
+                            "disconnect", "parity", "port_enable", "test_mode", "align", "clock_stop"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -947,6 +1064,14 @@ module kx_chip_tb;
     read_settings();
     if (test_name == "align") begin
       test_align();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "clock_stop") begin
+      test_clock_stop();
       finish_run();
     end
   end
@@ -1562,6 +1687,117 @@ module kx_chip_tb;
     wait_rows(FRAME_ROWS + 2);
     drain(2);
     require_checked(first_row, current_row() - 6, "rows around the stray in_fp");
+  endtask
+
+  // Clock stalls. A stall of clk for two line clocks, made up later by a
+  // stall of line_clk, must leave every byte and out_fp in place, because
+  // the transmitter starts with two entries and so keeps one in hand. Longer
+  // stalls overflow one line FIFO and drain the other. The receive FIFO then
+  // keeps the four entries after the last one the core took, and the
+  // transmitter drives all ones once it has sent what it held. After each
+  // long stall the net shift is undone and a line soft reset relocks.
+  task automatic test_clock_stop();
+    result_t result;
+    int outputs [7] = '{1, 3, 4, 5, 6, 7, 0};
+    int stall_columns [2] = '{16, 17};
+    int kept [2];
+    longint first_row;
+    longint lock_row;
+    longint reset_row;
+    longint restart_edge;
+    longint row_edge;
+    longint stop_edge;
+    longint next_edge;
+    int column;
+    bit [7:0] seen;
+    bit [7:0] expected;
+    localparam int SOURCE = 2;
+    localparam int IDLE_PORT = 2;
+    localparam int STALL = 80;
+    start_run(1'b0);
+    wait_init_done(30);
+    set_port_enable(8'hFF);
+    first_row = current_row() + 2;
+
+    // TU-12 columns 0 to 6 of one input, each to its own output
+    foreach (outputs[x])
+      connect(SOURCE, x, outputs[x], x, result);
+
+    // short stall of clk, made up by one of line_clk in the same row
+    wait_row_cycle(400, 0);
+    $display("%0.1f ns: clk held 6 periods in row %0d", $realtime, current_row());
+    hold_clk(6);
+    wait_row_cycle(1000, 0);
+    hold_line(2);
+    drain(3);
+    require_checked(first_row, current_row() - 6, "rows around the short stalls");
+
+    // Run the long stalls twice, the clk stall one column later the second
+    // time, so that the receive read pointer is odd in one and even in the other
+    for (int n = 0; n < 2; n++) begin
+      if (n == 0)
+        reset_row = current_row();
+      line_reset_until_frame(lock_row);
+      if (n == 0)
+        require_checked(first_row, reset_row - 3, "rows before the long stalls");
+
+      // stall clk between the takes of ingress columns c and c+1 of the lock row
+      wait_cycle(lock_row * ROW_CYCLES + 6 * stall_columns[n]);
+      stop_judging();
+      idle_from = $realtime + 12 * line_period;
+      idle_to = $realtime + (STALL - 1) * line_period;
+      $display("%0.1f ns: clk held %0d line clocks after ingress column %0d of row %0d", $realtime, STALL,
+               stall_columns[n], lock_row);
+      hold_clk(3 * STALL);
+      restart_edge = line_rises;
+
+      // find egress row lock_row+2, which carries the stalled ingress row
+      wait_rows(1.2);
+      row_edge = row_start_after(restart_edge, IDLE_PORT);
+      if (row_edge < 0) begin
+        fail("no egress row start after the clk stall");
+        return;
+      end
+      row_edge += ROW_LINE_CLOCKS;
+      wait_edge(row_edge + 2 * (STUFF_COLUMNS + 8));
+      if (row_start_after(row_edge - 1, IDLE_PORT) != row_edge)
+        fail("egress rows after the clk stall are not contiguous");
+      kept[n] = -1;
+      foreach (outputs[x]) begin
+        seen = byte_at(row_edge, outputs[x], STUFF_COLUMNS + x);
+        expected = line_byte(seed, lock_row, SOURCE, STUFF_COLUMNS + x);
+        if (seen != expected && kept[n] < 0)
+          kept[n] = x;
+        else if (seen == expected && kept[n] >= 0)
+          fail($sformatf("clk stall: TU-12 column %0d came through after column %0d was lost", x, kept[n]));
+      end
+      $display("%0.1f ns: after the clk stall, TU-12 columns below %0d of row %0d came through", $realtime, kept[n], lock_row);
+      if (kept[n] <= 0)
+        fail($sformatf("clk stall: no boundary between kept and lost columns in TU-12 columns 0 to 6 (%0d)", kept[n]));
+
+      // Make up the clk stall with two line_clk stalls whose transmit read
+      // pointers are four entries apart, so that they differ in the top bit
+      transmit_stall(row_edge + ROW_LINE_CLOCKS, 3, STALL / 2, IDLE_PORT, stop_edge);
+      wait_rows(1.2);
+      next_edge = row_start_after(stop_edge + 10, IDLE_PORT);
+      if (next_edge < 0) begin
+        fail("no egress row start after the line_clk stall");
+        return;
+      end
+      next_edge += ROW_LINE_CLOCKS;
+      column = 3;
+      while (((next_edge + 2 * column + 1 - stop_edge) / 2) % 8 != 4)
+        column++;
+      transmit_stall(next_edge, column, STALL / 2, IDLE_PORT, stop_edge);
+    end
+    if (kept[1] - kept[0] != stall_columns[1] - stall_columns[0])
+      fail($sformatf("clk stalls one column apart kept TU-12 columns below %0d and below %0d", kept[0], kept[1]));
+
+    // relock and carry traffic again
+    line_reset_until_frame(lock_row);
+    wait_rows(4);
+    drain(3);
+    require_checked(lock_row, current_row() - 6, "rows after the long stalls");
   endtask
 
 endmodule

@@ -16,7 +16,7 @@ CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/base
 CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/base
 CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/base
 
-.PHONY: all ci ci-chip ci-core synth scan-replace floorplan place cts grt route finish resume eco core-views core-signoff chip-synth chip-floorplan \
+.PHONY: all ci ci-chip ci-core chip chip-image chip-layers synth scan-replace floorplan place cts grt route finish resume eco core-views core-signoff chip-synth chip-floorplan \
   ci-flow check-flow check-floorplan core-abstract early early-core early-chip cell-counts timing image route-image clean
 
 all: place chip-floorplan
@@ -100,10 +100,42 @@ core-abstract: floorplan
 	test -s $(CORE_RESULTS)/kx_core.lef
 
 chip-synth: core-abstract
-	$(CHIP) synth
+	$(CHIP) $(CHIP_VIEWS) synth
 
 chip-floorplan: chip-synth
 	$(CHIP) floorplan
+
+# Top layout on the routed partition's views. The top has no standard cells of its own to place and no
+# register to clock, so its floorplan stands in for the placed and clocked database. The seal ring is
+# drawn for the die that the floorplan gave, ahead of the GDS merge, and the metal fill follows it. Synthesis reads the abstract only:
+# with the partition's timing view loaded as well, its black box would have two definitions.
+CHIP_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_chip/base
+CHIP_VIEWS = KX_CORE_VIEWS=$(CORE_VIEWS) KX_CORE_GDS=$(CORE_RESULTS)/6_final.gds
+chip:
+	test -s $(CORE_VIEWS)/kx_core.lef && test -s $(CORE_RESULTS)/6_final.gds
+	rm -rf $(CHIP_RESULTS) $(CHIP_LOGS) $(CHIP_REPORTS) $(BUILD)/objects/ihp-sg13g2/kx_chip
+	$(CHIP) KX_CORE_LEF=$(CORE_VIEWS)/kx_core.lef synth
+	$(CHIP) $(CHIP_VIEWS) do-floorplan
+	for stage in 3_place 4_cts; do \
+	  cp $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_RESULTS)/$$stage.odb; \
+	  cp $(CHIP_RESULTS)/2_floorplan.sdc $(CHIP_RESULTS)/$$stage.sdc; \
+	done
+	$(CHIP) $(CHIP_VIEWS) do-route do-finish
+	scripts/sealring.sh $(CHIP_RESULTS)/6_final.def $(CHIP_RESULTS)/sealring.gds
+	$(CHIP) $(CHIP_VIEWS) SEAL_GDS=$(CHIP_RESULTS)/sealring.gds do-gds
+	scripts/chip_fill.sh $(CHIP_RESULTS)/6_final.gds $(CHIP_RESULTS)/kx_chip.gds
+
+# Signal wiring layers of the routed chip: its ports stand on the bond pads' TopMetal2, and no signal
+# wire may run above Metal5
+CHIP_LAYERS_ODB ?= $(CHIP_RESULTS)/6_final.odb
+chip-layers:
+	KX_ODB=$(CHIP_LAYERS_ODB) KX_TOP_LAYER=Metal5 openroad -exit -no_splash -log $(CHIP_LOGS)/signal_layers.log \
+	  scripts/signal_layers.tcl > /dev/null; result=$$?; grep '^signal_layers' $(CHIP_LOGS)/signal_layers.log; exit $$result
+
+chip-image:
+	scripts/layout_image.sh $(CHIP_RESULTS)/6_final.odb runs/kx_chip_route.png --layers Metal2,Metal3,Metal4,TopMetal1,TopMetal2 \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	  --lef $(CORE_VIEWS)/kx_core.lef
 
 # Continuous integration: sign-off's bench checks, the partition flow and the early checks of both levels
 # The chip's bench and mutants run beside the partition's bench, flow and early checks; the
@@ -185,6 +217,20 @@ scan-sim:
 
 reset-sim:
 	scripts/reset_sim.sh build/own_checks/reset $(RESET_SWAP)
+
+# Own checks: DC current density of the supply grids from the sign-off current files, and the outline
+# that the starting utilization gives from the synthesized area
+.PHONY: em-check outline-goal flat-timing
+EM_RUNS ?= build/signoff/kx_core build/signoff/kx_chip
+em-check:
+	for run in $(EM_RUNS); do python3 scripts/em_check.py $$run || exit 1; done
+
+# Flat timing of the chip over the partition, every mode at every corner, from both levels' sign-off runs
+flat-timing:
+	scripts/flat_timing.sh build/flat_timing build/signoff/kx_chip build/signoff/kx_core
+
+outline-goal:
+	python3 scripts/outline_goal.py --stat $(CORE_REPORTS)/synth_stat.txt
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

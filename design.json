@@ -23,7 +23,6 @@
     "rtl/kx_pad_iovdd.sv",
     "rtl/kx_pad_iovss.sv",
     "rtl/kx_pad_out.sv",
-    "rtl/kx_pad_out_4ma.sv",
     "rtl/kx_pad_tri.sv",
     "rtl/kx_pad_vdd.sv",
     "rtl/kx_pad_vss.sv",

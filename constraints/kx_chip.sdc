@@ -46,8 +46,8 @@ if {$mode eq "func"} {
 
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-set_load 10 [get_ports {out_data[*] out_fp spi_miso}]
-set_load 5 [get_ports irq_n]
+set_load 10 [get_ports {out_data[*] out_fp}]
+set_load 5 [get_ports {spi_miso irq_n}]
 
 # Line receive and transmit
 if {$mode eq "func"} {
@@ -56,14 +56,20 @@ if {$mode eq "func"} {
   set_output_delay -clock line_clk -max 13.7202 [get_ports {out_data[*] out_fp}]
   set_output_delay -clock line_clk -min 0.0 [get_ports {out_data[*] out_fp}]
 } else {
-  set_input_delay -clock line_clk -max 20.0 [get_ports {in_data[*] in_fp}]
+  # The tester applies every input within 10 ns of the shift edge and strobes every output 10 ns before
+  # the next one, since chains that end on a falling-edge register launch their last bit mid-cycle
+  set_input_delay -clock line_clk -max 10.0 [get_ports {in_data[*] in_fp}]
   set_input_delay -clock line_clk -min 2.0 [get_ports {in_data[*] in_fp}]
-  set_output_delay -clock line_clk -max 20.0 [get_ports {out_data[*] out_fp}]
+  set_output_delay -clock line_clk -max 10.0 [get_ports {out_data[*] out_fp}]
   set_output_delay -clock line_clk -min 0.0 [get_ports {out_data[*] out_fp}]
 }
 
-# Host interface, 40% of the SPI period each way
-set spi_budget [expr {0.4 * [get_property [get_clocks spi_sclk] period]}]
+# Host interface, 40% of the SPI period each way, and the tester's 10 ns in shift
+if {$mode eq "func"} {
+  set spi_budget [expr {0.4 * [get_property [get_clocks spi_sclk] period]}]
+} else {
+  set spi_budget 10.0
+}
 set_input_delay -clock spi_sclk -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sclk -max $spi_budget [get_ports spi_miso]
@@ -71,11 +77,12 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # Reset and interrupt
 if {$mode eq "func"} {
-  # rst_n is asserted asynchronously and released through kx_reset_sync inside the partition, so bound it like a crossing
-  set_max_delay 8.5 -ignore_clock_latency -to [get_pins u_core/rst_n]
-  set_false_path -hold -to [get_pins u_core/rst_n]
+  # rst_n is asserted asynchronously and released through kx_reset_sync inside the partition, so bound it
+  # like a crossing. The bound is set on the port, since the partition's pins are hierarchical in a flat run.
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
 }
 
 # irq_n is a level that the host samples at its own time, so bound its delay like a crossing
-set_max_delay 8.5 -ignore_clock_latency -from [get_pins u_core/irq_n]
-set_false_path -hold -from [get_pins u_core/irq_n]
+set_max_delay 8.5 -ignore_clock_latency -to [get_ports irq_n]
+set_false_path -hold -to [get_ports irq_n]

@@ -135,7 +135,7 @@ module kx_chip (
   (* keep *) kx_pad_vss u_pad_vss_s0 ();
   kx_pad_in u_pad_spi_mosi (.pad(spi_mosi), .p2c(core_spi_mosi));
   kx_pad_tri u_pad_spi_miso (.pad(spi_miso), .c2p(core_spi_miso), .c2p_en(core_spi_miso_en));
-  kx_pad_out_4ma u_pad_irq_n (.pad(irq_n), .c2p(core_irq_n));
+  kx_pad_out u_pad_irq_n (.pad(irq_n), .c2p(core_irq_n));
 
   // Partition
   kx_core u_core (

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/kx_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/kx_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/kx_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/kx_chip/base/kx_chip.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
@@ -14,7 +14,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "kx_core"
-lef = "build/flow/results/ihp-sg13g2/kx_core/base/kx_core.lef"
+lef = "build/flow/results/ihp-sg13g2/kx_core/base/views/kx_core.lef"
+gds = "build/flow/results/ihp-sg13g2/kx_core/base/6_final.gds"
+lib = { slow_1p08V_125C = "build/flow/results/ihp-sg13g2/kx_core/base/views/kx_core_slow_1p08V_125C.lib", typ_1p20V_25C = "build/flow/results/ihp-sg13g2/kx_core/base/views/kx_core_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/flow/results/ihp-sg13g2/kx_core/base/views/kx_core_fast_1p32V_m40C.lib" }
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -36,26 +38,40 @@ sdc = ["constraints/kx_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/kx_chip_shift.sdc"]
 
-# Scan shift at 20 MHz, from the tester
+# Scan shift at 20 MHz, from the tester: inputs within 10 ns of the edge, outputs strobed 10 ns before the next
 [[timing.port]]
 name = ["in_data*", "in_fp", "spi_mosi", "spi_cs_n"]
 modes = ["shift"]
-input_ns = [2.0, 20.0]
+input_ns = [2.0, 10.0]
 
 [[timing.port]]
 name = ["out_data*", "out_fp", "spi_miso"]
 modes = ["shift"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 10.0]
 
-# Board loads: 10 pF on the line outputs and the SPI data, 5 pF on the interrupt
+# Board loads: 10 pF on the line outputs, 5 pF on the SPI data and the interrupt, which each run to
+# one host input over a short trace
 [[timing.port]]
-name = ["spi_miso", "out_data*", "out_fp"]
+name = ["out_data*", "out_fp"]
 load_ff = 10000
 
 [[timing.port]]
-name = "irq_n"
+name = ["spi_miso", "irq_n"]
 load_ff = 5000
 
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+
+# Reset into the partition, whose own sign-off holds its synchronizers to the reset scheme
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+modes = ["func"]
+reason = "the chip reset passes its pad straight to the partition, where every kx_reset_sync and the SPI domain's direct reset are listed and checked in the partition's own sign-off"
+
+# Output pads into the board's loads
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*.u_cell/pad", "u_pad_out_fp.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq_n.u_cell/pad"]
+reason = "the board loads of 10 pF (5 pF on spi_miso and irq_n) lie above the 16 mA pads' Liberty limits of 2.1 to 6.5 pF and 1.2 ns, while the pads' delay and slew tables reach 10 pF (tri-state) and 15 pF, which cover them"

@@ -16,6 +16,19 @@ export SDC_FILE = $(KX_ROOT)/constraints/kx_chip.sdc
 export KX_CORE_LEF ?= $(KX_ROOT)/build/flow/results/ihp-sg13g2/kx_core/base/kx_core.lef
 export ADDITIONAL_LEFS = $(KX_CORE_LEF)
 
+# Views of the routed partition for the top's layout: abstract, a timing view per corner and the GDS.
+# Synthesis runs without them, since the partition is a black box there.
+export KX_CORE_VIEWS ?=
+export KX_CORE_GDS ?= $(KX_ROOT)/build/flow/results/ihp-sg13g2/kx_core/base/6_final.gds
+ifneq ($(KX_CORE_VIEWS),)
+  export KX_CORE_LEF = $(KX_CORE_VIEWS)/kx_core.lef
+  export ADDITIONAL_GDS = $(KX_CORE_GDS)
+  export ADDITIONAL_SLOW_LIBS = $(KX_CORE_VIEWS)/kx_core_slow_1p08V_125C.lib
+  export ADDITIONAL_FAST_LIBS = $(KX_CORE_VIEWS)/kx_core_fast_1p32V_m40C.lib
+  export ADDITIONAL_TYP_LIBS += $(KX_CORE_VIEWS)/kx_core_typ_1p20V_25C.lib
+  export CORNERS = slow fast
+endif
+
 # Synthesis
 export SYNTH_SCRIPT = $(KX_ROOT)/flow/kx_chip/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
@@ -35,6 +48,16 @@ export POST_FLOORPLAN_TCL = $(KX_ROOT)/flow/kx_chip/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 export MAKE_TRACKS = $(KX_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(KX_ROOT)/flow/lib/fastroute.tcl
+export TAPCELL_TCL = $(KX_ROOT)/flow/kx_chip/rows.tcl
 export PDN_TCL = $(KX_ROOT)/flow/kx_chip/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Routing. The top has no standard cells of its own and no register, so nothing is repaired, and the
+# nets from pads to the partition run on Metal2 to Metal5.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The top has no rows, so no fill cells, and antennas are checked, not repaired
+export FILL_CELLS =
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -56,10 +56,11 @@ if {$mode eq "func"} {
   set_output_delay -clock line_clk -max 13.7202 [get_ports {out_data[*] out_fp}]
   set_output_delay -clock line_clk -min 0.0 [get_ports {out_data[*] out_fp}]
 } else {
-  # The tester applies every input within 10 ns of the shift edge and strobes every output 10 ns before
-  # the next one, since chains that end on a falling-edge register launch their last bit mid-cycle
+  # The tester changes every input 4 to 10 ns after the shift edge and strobes every output 10 ns before
+  # the next one. Inputs must hold past the clock's insertion delay (3.2 ns to a chain head at the slow
+  # corner), and chains that end on a falling-edge register launch their last bit mid-cycle.
   set_input_delay -clock line_clk -max 10.0 [get_ports {in_data[*] in_fp}]
-  set_input_delay -clock line_clk -min 2.0 [get_ports {in_data[*] in_fp}]
+  set_input_delay -clock line_clk -min 4.0 [get_ports {in_data[*] in_fp}]
   set_output_delay -clock line_clk -max 10.0 [get_ports {out_data[*] out_fp}]
   set_output_delay -clock line_clk -min 0.0 [get_ports {out_data[*] out_fp}]
 }

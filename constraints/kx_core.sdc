@@ -93,7 +93,7 @@ proc chain_heads {port} {
   foreach pin [get_pins -quiet -of_objects $net -filter {lib_pin_name == A}] {
     set cell [get_cells -of_objects $pin]
     if {[string match {*scan_head_delay_*} [get_full_name $cell]]} {
-      set delayed [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+      set delayed [get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
       set heads [concat $heads [get_pins -quiet -of_objects $delayed -filter {lib_pin_name == SCD}]]
     }
   }

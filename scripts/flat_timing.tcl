@@ -86,7 +86,17 @@ if {[catch {
   if {$flat(block_out) ne ""} { lappend netlists $flat(block_out)/layout/final.v }
   foreach netlist $netlists {
     if {![file readable $netlist]} { error "missing netlist $netlist" }
-    read_verilog $netlist
+
+    # Drop the bond pads, which have no Liberty view and no timing arc
+    set in [open $netlist r]
+    set text [read $in]
+    close $in
+    set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*bondpad_70x70\s}]
+    set copy $flat(reports)/[file tail [file dirname [file dirname $netlist]]]_final.v
+    set out [open $copy w]
+    puts -nonewline $out [join $kept "\n"]
+    close $out
+    read_verilog $copy
   }
   set linked 0
   set warnings [captured { set linked [link_design -no_black_boxes $flat(top)] }]
@@ -175,7 +185,8 @@ if {[catch {
   read_parasitics
 
   # Check the annotation
-  # A driver without a load (a tree's dummy load, a spare tie) is never extracted and does not count.
+  # A driver without a load (a tree's dummy load, a spare tie) is never extracted and does not count, nor
+  # does a package pin.
   set annotation [captured { report_parasitic_annotation -report_unannotated }]
   write_report unannotated.txt $annotation
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
@@ -193,6 +204,14 @@ if {[catch {
       set net [get_nets -quiet $name]
     } else {
       lappend loaded $name
+    }
+
+    # Skip a package pin's net, which joins the pad's pin through the bond pad and has no wire
+    if {[llength $net]} {
+      set pins [get_pins -quiet -of_objects $net]
+      if {[llength $pins] && [llength [get_pins -quiet -of_objects $net -filter {lib_pin_name == pad}]] == [llength $pins]} {
+        continue
+      }
     }
     if {[llength $net]} {
       set summary [captured { report_net [get_full_name $net] }]

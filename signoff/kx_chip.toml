@@ -38,11 +38,12 @@ sdc = ["constraints/kx_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/kx_chip_shift.sdc"]
 
-# Scan shift at 20 MHz, from the tester: inputs within 10 ns of the edge, outputs strobed 10 ns before the next
+# Scan shift at 20 MHz, from the tester: inputs change 4 to 10 ns after the edge, outputs are strobed 10 ns
+# before the next
 [[timing.port]]
 name = ["in_data*", "in_fp", "spi_mosi", "spi_cs_n"]
 modes = ["shift"]
-input_ns = [2.0, 10.0]
+input_ns = [4.0, 10.0]
 
 [[timing.port]]
 name = ["out_data*", "out_fp", "spi_miso"]

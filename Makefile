@@ -144,10 +144,10 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-chip ci-core
 
 ci-chip:
-	signoff run signoff/kx_chip.toml --only lock,design,bench,mutants --out build/signoff_ci_chip
+	signoff run signoff/kx_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_chip
 
 ci-core:
-	signoff run signoff/kx_core.toml --only lock,design,bench --out build/signoff_ci_core
+	signoff run signoff/kx_core.toml --only lock,design,bench,coverage --out build/signoff_ci_core
 	$(MAKE) ci-flow
 	$(MAKE) early STAGE=3_3_place_gp
 

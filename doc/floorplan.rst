@@ -1,7 +1,7 @@
 Kaolinite-DXC floorplan, clocking and power
 ===========================================
 
-The floorplan follows the datapath. Arriving rows enter on the west edge and are stored in the ingress banks beside their pads, bytes cross the fabric in the middle of the core, and the egress banks on the east edge hold them until they leave. The connection banks, which steer every slot, sit at both short ends, and their fields travel north and south through the middle column. The figures below come from the flow run ``place-6`` (runs/place-2.rst) and the top floorplan ``chip-1`` (runs/chip-1.rst), with ``PATH_UNITS`` = 3.
+The floorplan follows the datapath. Arriving rows enter on the west edge and are stored in the ingress banks beside their pads, bytes cross the fabric in the middle of the core, and the egress banks on the east edge hold them until they leave. The connection banks, which steer every slot, sit at both short ends, and their fields travel north and south through the middle column. The sizes below come from the flow run ``place-6`` (runs/place-2.rst) and the top floorplan ``chip-1`` (runs/chip-1.rst), with ``PATH_UNITS`` = 3, and the outline goal and latency from the two-unit build that is now the design.
 
 Die and partition
 -----------------
@@ -9,6 +9,15 @@ Die and partition
 The package is a 100-lead quad flat pack and the die carries 96 pads. The east edge is the longest row: 41 pads of 80 um and 12 fillers of 2 um (one on each side of every I/O supply pad, whose metal must not abut a neighbour) make 3,304 um. Each end adds a ring section of 320 um (a 180 um corner pad, a 70 um bond pad and 70 um for the seal ring), so the die is 3,944 um from south to north. The partition fills the inside of the ring less a 30 um gap for the core ring, which gives 3,234 um.
 
 The short edge is the smallest that holds the partition. At 52% utilization the cells (324,446 um2 after synthesis and scan replacement) and the SRAMs (962,884 um2) need a core 770 um wide. The connection banks need more: 784.48 um of macro, a 10 um halo and a 40 um side channel on each side make 884.5 um. The bank width therefore sets the core, and the partition outline is 910 x 3,234 um, at 45.5% utilization after placement. With the ring, the die is 1,610 x 3,944 um, an aspect ratio of 2.45:1.
+
+The outline goal comes from the synthesized area (``make outline-goal``, scripts/outline_goal.py). With
+``PATH_UNITS`` = 2 the cells take 327,217 um2 after scan replacement, so 52% of the rows needs 629,264 um2 of
+rows. The SRAMs with their halos and channels take 1,390,244 um2: two connection stacks of 884.48 x 492.68
+um and eight ingress and egress banks of 306.8 x 211.34 um with the 60 um edge column. Over the core height
+of 3,213.84 um, area alone would give a core 628 um wide, a 650 x 3,234 um partition and a 1,350 x 3,944 um
+die. A connection bank with its halos and side channels needs 884.48 um of core, so the goal outline is the
+present one: a partition of 910 x 3,234 um and a die of 1,610 x 3,944 um. At that outline the rows are
+22.3% used, and cells and macros fill 45.1% of the core.
 
 The requirement asks for about 3:1. A die of 3,944 um at 3:1 is 1,315 um wide, which leaves a core of about 600 um inside the ring, narrower than one connection bank. The pad count fixes the long edge and the banks fix the short one, so the ratio stays at 2.45:1. The die area is fixed at RTL freeze from the synthesized area.
 
@@ -47,7 +56,7 @@ The static IR-drop budget of 3% is shared between the levels, since their drops 
 Connection-to-write latency
 ---------------------------
 
-The latency and the hop slack below were measured on the routed partition of ``route-7`` (runs/route-7.rst,
+The latency and the hop slack below were measured on the routed partition of ``route-8`` (runs/route-8.rst,
 ``PATH_UNITS`` = 2) with ``make latency-note`` at the slow corner (slow_1p08V_125C), with extracted
 parasitics and propagated clocks. The method and the failing inputs are in runs/checks-3.rst. Every bank
 pair writes port 2k at T+6 and port 2k+1 at T+7, which is 7 cycles after the connection read and the
@@ -56,14 +65,13 @@ same for all four pairs. Each column gives the worst setup slack in ns of the ho
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
 pair  latency  T+1    T+2    T+3    T+4    T+5    T+6    T+7    worst
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
-0     7        0.991  2.282  1.347  1.347  2.023  6.480  6.480  0.991
-1     7        0.965  2.134  1.356  1.356  2.838  6.136  6.136  0.965
-2     7        0.960  1.970  1.341  1.341  3.066  5.803  6.797  0.960
-3     7        1.121  1.224  1.332  1.332  2.570  6.559  6.559  1.121
+0     7        1.035  2.258  1.345  1.345  2.551  5.967  6.540  1.035
+1     7        1.028  2.160  1.344  1.344  2.544  5.840  5.840  1.028
+2     7        0.967  2.693  1.336  1.336  3.375  5.677  6.811  0.967
+3     7        1.136  1.717  1.322  1.322  3.172  6.549  6.549  1.136
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
 
 The worst hop of every pair is the read of a connection bank into its pin register, at about 1 ns, as the
 SRAM access leaves. The ingress bank reads (T+3 and T+4) come next at 1.3 ns. Of the three hops that cross
-the core, the word's parity check into the fabric's slot-valid register is the tightest (T+2, 1.2 ns for
-pair 3), while the ingress address paths of T+2 keep 4.6 to 5.5 ns and the fabric-to-egress hop (T+6)
-keeps more than 5.8 ns.
+the core, the word's parity check into the fabric's slot-valid register is the tightest (T+2, 1.7 ns for
+pair 3), and the fabric-to-egress hop (T+6) keeps more than 5.6 ns.

@@ -41,7 +41,7 @@ On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 col
 SPI
 ---
 
-The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. The first ``spi_sclk`` rising edge must follow the falling edge of ``spi_cs_n`` by at least half an SPI period, and ``spi_cs_n`` must stay high for at least one SPI period between transfers. Input delays of up to 40% of the SPI period are met on ``spi_mosi`` and ``spi_cs_n``, and ``spi_miso`` is valid 40% of the period before the next rising edge.
+The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. The first ``spi_sclk`` rising edge must follow the falling edge of ``spi_cs_n`` by at least half an SPI period, and ``spi_cs_n`` must stay high for at least one SPI period between transfers. Input delays of up to 40% of the SPI period are met on ``spi_mosi`` and ``spi_cs_n``, and ``spi_miso`` is valid 40% of the period before the next rising edge, into 5 pF.
 
 A transfer starts with a command byte: bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 are the register address.
 
@@ -113,7 +113,7 @@ bit    name             access  set when
 6      ALIGN            W1C     an ingress frame flag arrived away from its expected place
 =====  ===============  ======  ===================================================================
 
-``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN.
+``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN. It is driven by a 16 mA pad and settles within 8.5 ns of the ``clk`` edge that changes it, into 5 pF.
 
 REQUEST
 ~~~~~~~
@@ -231,3 +231,5 @@ Test mode
 ---------
 
 With ``test_mode`` at 1, every asynchronous reset is taken straight from ``rst_n``, every clock gate is open, and ``out_data[k]`` shows the end of scan chain k, whose input is ``in_data[k]``. With ``scan_en`` at 1 the chains shift on every rising clock edge. Hold ``rst_n`` high while shifting.
+
+The chip has 31 chains, on ``in_data[0]`` to ``in_data[30]`` and ``out_data[0]`` to ``out_data[30]``, each in one clock domain, and shifts at up to 20 MHz with ``clk``, ``line_clk`` and ``spi_sclk`` driven from the same tester edge. Change every input 4 to 10 ns after the shift edge and strobe every output 10 ns before the next one. The inputs must hold past the clock's insertion delay, and a chain that ends on a falling-edge register launches its last bit in the middle of the cycle.

@@ -72,7 +72,8 @@
       "+test=parity +phase_ps=22500",
       "+test=port_enable +phase_ps=25000",
       "+test=test_mode +phase_ps=4286",
-      "+test=align +phase_ps=7100"
+      "+test=align +phase_ps=7100",
+      "+test=clock_stop +phase_ps=11000"
     ],
     "instance": "dut.u_core"
   },

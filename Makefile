@@ -90,9 +90,31 @@ core-views:
 	  -log $(CORE_LOGS)/views_abstract.log scripts/core_abstract.tcl > /dev/null
 	test -s $(CORE_VIEWS)/kx_core.lef && test -s $(CORE_VIEWS)/kx_core.v
 
-# Full sign-off of the partition, in the background of a long session
+# Full sign-off of both levels from the RTL, and the project's own checks on their results. The
+# partition's run must end before the top's, whose levels and decks checks read its report. Every step
+# runs, whatever failed before it, and the target fails if any step failed.
+.PHONY: signoff core-signoff chip-signoff own-checks
+signoff: finish
+	$(MAKE) core-views
+	status=0; \
+	$(MAKE) core-signoff || status=1; \
+	$(MAKE) chip || status=1; \
+	$(MAKE) chip-signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 core-signoff:
-	signoff run signoff/kx_core.toml --out build/signoff_core_full
+	signoff run signoff/kx_core.toml -j $(NUM_CORES)
+
+chip-signoff:
+	signoff run signoff/kx_chip.toml -j $(NUM_CORES)
+
+own-checks:
+	status=0; \
+	for check in scan-sim reset-sim latency-note flat-timing em-check chip-layers; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # Top stages, on the partition's abstract
 core-abstract: floorplan
@@ -100,7 +122,7 @@ core-abstract: floorplan
 	test -s $(CORE_RESULTS)/kx_core.lef
 
 chip-synth: core-abstract
-	$(CHIP) $(CHIP_VIEWS) synth
+	$(CHIP) synth
 
 chip-floorplan: chip-synth
 	$(CHIP) floorplan

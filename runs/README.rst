@@ -31,6 +31,8 @@ route-6    same placement      6_final         +0.221 / +2.817  0.000     -0.12 
 place-7    f94b220, 2 units    3_place         +0.284 / +2.554  0.000     n/a    n/a       n/a    outline 910 x 3,234 um, 46%
 route-7    place-7             6_final         +0.054 / +2.673  0.000     -0.005 0         0      48.2%, 24,474 cells, 0 antenna nets
 eco-1      route-7, ECO        6_0_eco         n/a              n/a       n/a    n/a       n/a    6 cells changed, stopped in DRT
+route-8    place-7             6_final         +0.373 / +3.404  0.000     +0.042 0         0      48.5%, 24,678 cells, 0 antenna nets
+chip-2     top, route-8 views  6_final         flat +0.373      0.000     +0.041 0         0      die 1,610 x 3,944 um, 77 nets routed
 =========  ==================  ==============  ===============  ========  =====  ========  =====  ==================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -44,7 +46,8 @@ extracted timing of ``route-4`` was known. In ``route-6`` func hold is met at bo
 fast corner, on ``spi_miso_en``), and shift hold misses by up to 0.116 ns at the fast corner on the
 scan data pins of chain heads, which nothing repairs in that run (see ``signoff-1.rst``). Its cell count
 leaves out 364,774 fill cells and counts 12 SRAMs, 432 antenna diodes, 994 clock buffers and inverters and
-4,580 repair buffers. ``runs/kx_core_route.png`` now shows ``route-7`` (``route-7.rst``).
+4,580 repair buffers. ``runs/kx_core_route.png`` now shows ``route-8`` (``route-8.rst``), and ``runs/kx_chip_route.png`` the top of
+``chip-2``. For ``route-8`` and ``chip-2`` the figures are sign-off's, and chip-2's are flat (``flat-1.rst``).
 
 The three-unit partition of ``place-6`` has 20,604 placed cells (2,373 of them buffers) and 12 SRAMs, and
 2,834 scan flops in 32 chains. ``make ci-flow`` passed from an empty build folder in 146 s (``ci-2``) and
@@ -69,4 +72,11 @@ synth-1       cell counts for each number of path-test units, and the choice of 
 place-7       placement with two path-test units
 route-7       the routed partition with two path-test units and the chain-head delay cells
 eco-1         routed ECO of route-7 for one hold pin, two loads and three clock pins
+route-8       the routed partition with margins at every repair, which replaced the ECO
+chip-2        the routed top on the partition's views, seal ring and metal fill
+flat-1        flat timing of the chip over the partition, both modes, every corner
+signoff-2     full sign-off of both levels on route-8 and chip-2
 ============  ===============================================================================
+
+``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``
+writes it (``signoff-2``), and the ``record`` check of each later run compares its figures with it.

@@ -2,44 +2,47 @@
 
 Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-connect for VC-12 traffic, in IHP SG13G2. Each port carries one STM-1 on a 4-bit bus at 38.88 MHz. The core runs at 116.64 MHz and moves every byte through an ingress bank, a Cantor network of three 8x8 Benes planes and an egress bank, under a connection map that a route search sets up one request at a time over SPI. The chip (`kx_chip`) has 96 pads around one hardened partition (`kx_core`), which holds all logic and the 12 SRAMs.
 
-<img src="runs/kx_core_route.png" alt="Routed kx_core" width="140">
+<img src="runs/kx_chip_route.png" alt="Routed kx_chip" width="140">
 
-The routed partition (run `route-7`): connection banks at both short ends, ingress banks on the west edge and egress banks on the east edge, logic in the middle column, Metal4 violet and Metal5 yellow.
+The routed chip (run `chip-2`): pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition (`route-8`).
 
 ## Targets and measured results
 
-The design is **not signed off**. Figures come from the runs named, at the commit given; see runs/README.rst for every run.
+The design is **not signed off**. Figures come from the runs named, at the commit given; runs/README.rst lists every run. `route-8` is the partition of the RTL of f94b220 (`PATH_UNITS` 2) routed with the flow of 4211ad2; `chip-2` is the top of f041477 and 7d8ed2d on its views; `signoff-2` is the full sign-off of both at 1124e1c (runs/signoff-2.rst): `kx_core` OPEN on its mutants alone, `kx_chip` FAIL on density and on a gate-level simulation that the testbench's power-up has since mended, with its mutants, the package ports' layer and the partition's OPEN verdict open.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | routed `kx_core`: +0.054 ns func, +2.673 ns shift; placed: +0.284 ns func | `route-7` and `place-7` (RTL of f94b220, `PATH_UNITS` 2, flow of a76d127) |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | -0.005 ns on one egress bank data input, func and shift | `route-7` |
-| line inputs | 2 to 13 ns after `line_clk` at the pad | budgets in the constraints, held by sign-off's sdc check; the top is not timed yet | `make early`, a76d127 |
-| line outputs | valid within 12 ns into 10 pF | budgets in the constraints; the top is not timed yet | `make early`, a76d127 |
-| SPI | 40% of the period in and out | budgets in the constraints; the top is not timed yet | `make early`, a76d127 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | `kx_core` +0.373 ns func, +3.404 ns shift; flat over both levels +0.373 ns func, +2.923 ns shift | `route-8`, `flat-1` (7d8ed2d) |
+| hold, every corner, 0.05 ns uncertainty | slack >= 0 | `kx_core` +0.042 ns (fast corner); flat +0.042 ns func, +0.041 ns shift | `route-8`, `flat-1` |
+| line inputs | 2 to 13 ns after `line_clk` at the pad | met in the top's sign-off timing and flat | `chip-2`, `flat-1` |
+| line outputs | valid within 12 ns into 10 pF | met in the top's sign-off timing (output budget 13.72 ns before the next edge) and flat | `chip-2`, `flat-1` |
+| SPI | 40% of the period in and out | met in the top's sign-off timing and flat | `chip-2`, `flat-1` |
 | throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports | bench `workload`, f94b220 |
 | chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks | bench `workload`, f94b220 |
-| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5); 0.944 rows with n = 3 | bench `workload`, f94b220 and a6df070 |
-| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.960 ns at the slow corner (doc/floorplan.rst, Connection-to-write latency) | `make latency-note` on `route-7`, `checks-3` |
-| size | about 30,000 cells (estimate) | 18,277 synthesized cells with `PATH_UNITS` 2, the value nearest 30,000 | `synth-1`, f94b220 |
-| starting utilization | 52% | 45.5% placed, since the connection banks set the core width | `place-6`, d86c49a |
-| die aspect ratio | about 3:1 | 2.45:1 (1,610 x 3,944 um); 41 pads fix the long edge and the 784.48 um banks the short one | `chip-1`, d86c49a |
-| pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply), 8 I/O supply pads on the east edge | `chip-1`, d86c49a |
-| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | routed on Metal1 to Metal5 (2.21 m of wire, none above Metal5); partition grid as planned; top ring TopMetal2 north and south, TopMetal1 east and west | `route-7`, `chip-1` |
-| scan | chains on the port data pads, at most 32, each in one clock domain | three units: 32 chains (26 `clk`, 5 `line_clk`, 1 `spi_sclk`), all 2,834 scan flops flushed in shift by `make scan-sim` on the routed netlist; two units: 31 chains, 2,890 flops flushed on the placed netlist | `route-6`, `place-7`, `checks-2` |
-| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.05%, fed from its TopMetal1 pins; `kx_chip` not run | `signoff-1`, a76d127 |
-| DC electromigration | supply pads and ring within the technology's limits | not run | |
-| DRC and LVS | no marker, no waiver | `kx_core` LVS passes; DRC: no marker in seven of eight decks, the last did not finish; `kx_chip` not run | `signoff-1`, a76d127 |
-| seal ring and fill | in the GDS | not yet | |
-| mutants | 85% of 30, 70% of 20 in control logic | 70% (21 of 30), control 95% (19 of 20) | `signoff --only mutants`, f94b220 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | `signoff --only coverage`, f94b220 |
+| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | bench `workload`, f94b220 |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.967 ns at the slow corner (doc/floorplan.rst) | `make latency-note` on `route-8` |
+| size | about 30,000 cells (estimate) | 18,277 synthesized cells; 24,678 placed with tree, repair and scan | `synth-1`, `route-8` |
+| starting utilization | 52% | 48.5% routed; the connection banks set the core width (doc/floorplan.rst, outline goal) | `route-8`, `make outline-goal` |
+| die aspect ratio | about 3:1 | 2.45:1 (1,610 x 3,944 um); 41 pads fix the long edge and the connection banks the short one | `chip-2` |
+| pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply), 8 I/O supply pads on the east edge | `chip-2` |
+| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | no signal wire above Metal5 at either level (`make chip-layers`); the package ports stand on the bond pads' TopMetal2 | `route-8`, `chip-2` |
+| scan | chains on the port data pads, at most 32, each in one clock domain | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist by `make scan-sim` | `route-8` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.068% (0.82 mV), `kx_chip` 0.393% (4.72 mV) at 52.6 mW | `signoff-2` |
+| DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut), ring sides at most 5.3%; supply pads 0.8 to 18.6 mA, for which the I/O library states no limit | `make em-check` on `signoff-2` |
+| DRC and LVS | no marker, no waiver | `kx_core`: DRC and LVS pass. `kx_chip`: LVS passes; DRC fails only on density (global Activ and GatPoly, and Metal1 to Metal4 in windows over the partition) | `signoff-2` |
+| seal ring and fill | in the GDS | the kit's seal ring and its Metal1 to TopMetal2 fill; no Activ or GatPoly fill | `chip-2` |
+| mutants | 85% of 30, 70% of 20 in control logic | chip draw 23 of 30 (77%), control 20 of 20; partition draw 21 of 30 (70%), control 16 of 20 (80%) | `signoff-2` |
+| coverage | 90% of lines and branches | passes at both levels (`signoff run --only coverage`, in CI) | CI |
 
+## RTL freeze
+
+RTL freeze is declared at the commit that adds this section. From here on, an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. The last change before the freeze moved `irq_n` to a 16 mA pad, since the 4 mA pad missed the interrupt's 8.5 ns bound into 5 pF by 1.5 ns (runs/chip-2.rst).
 
 ## Documents
 
 - doc/specification.rst: frame and slot timing, memories, pipeline, connection word, space stage, route search, resets.
-- doc/interface.rst: pins, SPI, registers, result codes, and the outcome wherever requests meet.
-- doc/floorplan.rst: die and partition sizes, macro placement, clocks and power grid.
+- doc/interface.rst: pins, SPI, registers, result codes, the outcome wherever requests meet, and the test mode's timing.
+- doc/floorplan.rst: die and partition sizes and the outline goal, macro placement, clocks, power grid and the measured connection-to-write latency.
 - doc/design_review.rst: the review findings, their fixes and the runs that cover them.
 - flow/pads.tsv: the pad table, which places both the pads and the partition's pins.
 
@@ -51,29 +54,44 @@ The test command is
 
     make ci
 
-which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants` on `kx_chip` and, beside it, `signoff run --only lock,design,bench` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules, and `signoff run --early` on both levels. It takes about 9 minutes. Other targets:
+which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants,coverage` on `kx_chip` and, beside it, `signoff run --only lock,design,bench,coverage` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules, and `signoff run --early` on both levels. It takes about 5 minutes.
+
+    make signoff
+
+rebuilds both levels from the RTL to GDS, runs the full sign-off of `kx_core` and then of `kx_chip`, and then the project's own checks. It takes about three hours on 8 threads, most of it in the two DRC runs. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | `kx_core` stages, each restarting from the one before |
-| `make chip-floorplan` | partition abstract, `kx_chip` synthesis, pad ring and grid |
-| `make timing MODE=func` or `shift` | slow-corner timing of the placed partition |
-| `make early` | sign-off's constraint checks on both levels |
-| `make cell-counts` | `kx_core` cells for `PATH_UNITS` = 1, 2 and 3 |
 | `make cts`, `grt`, `route`, `finish`, `resume FROM=stage` | `kx_core` from the clock tree to the GDS |
-| `make core-views` | LEF, netlist, Liberty and SPEF of the routed partition, one corner a session |
-| `make image`, `route-image` | the layout pictures under runs/ |
+| `make core-views` | abstract, netlist, Liberty and SPEF of the routed partition, one corner a session |
+| `make chip` | `kx_chip` on the partition's views: pads, grid, routing, seal ring and metal fill |
+| `make core-signoff`, `chip-signoff` | the full sign-off of one level |
+| `make timing MODE=func` or `shift` | slow-corner timing of the placed partition |
+| `make early`, `chip-floorplan` | sign-off's constraint checks on both levels; the top on the partition's floorplan abstract |
+| `make cell-counts`, `outline-goal` | `kx_core` cells for `PATH_UNITS` = 1, 2 and 3; the outline that 52% utilization gives |
+| `make image`, `route-image`, `chip-image` | the layout pictures under runs/ |
+
+The project's own checks, each shown failing on bad inputs in runs/checks-1.rst to checks-3.rst and the records named:
+
+| target | what it checks |
+|---|---|
+| `make scan-sim` | flushes patterns through every chain of the routed partition in shift (Verilator) |
+| `make reset-sim` | four-state simulation of the chip's RTL in Icarus: no control output unknown after reset |
+| `make latency-note` | connection-to-write latency and hop slack of every bank pair on the routed partition |
+| `make flat-timing` | both levels' sign-off netlists and SPEF, every mode at every corner, in OpenSTA (runs/flat-1.rst) |
+| `make em-check` | DC current of every supply segment, pad and ring side against the technology LEF's limits |
+| `make chip-layers` | no signal wire of the top above Metal5 |
+| `make check-floorplan` | the placed partition against the floorplan and scan rules (in CI) |
 
 `build/` holds every generated file and can be a link to a scratch disk.
 
 ## Open items
 
-The design is not signed off. The items below stand in signoff/pending, or are not yet run:
+The design is not signed off. The items below stand in signoff/pending, or are not yet met:
 
-- Mutants: 21 of 30 caught. The nine survivors act only on FIFO-full logic (the clocks are locked, so neither line FIFO can fill), on registers reloaded before use, on clock-gate enables (power only) or on reads overwritten before capture.
-- The routed partition with two path-test units (`route-7`) misses hold by 5 ps on one egress bank input at the fast corner, has two hold buffers 1% over their capacitance limit and three clock pins with a 215 ps edge at the typical corner; DRC, LVS and the rest of its sign-off have not been run. The ECO stage for these items (`make eco`, runs/eco-1.rst) stops in detailed routing and has not yet given a database. The full sign-off so far (`signoff-1`) is of the three-unit partition.
-- The top level has a floorplan and grid only: no placement, routing, seal ring, fill, timing with the partition's views, IR drop or current check yet.
-- The project's own scan shift simulation (`make scan-sim`) and four-state reset simulation (`make reset-sim`) pass (runs/checks-2.rst); the routed pass of the scan simulation is on the three-unit netlist. The floorplan note of connection-to-write latency (`make latency-note`) passes on `route-7`. Flat timing and the pad and ring current check are not written yet.
+- Mutants of both draws are below 85%. The chip's survivors act on reset-less registers reloaded before use, a receive FIFO head reload, a clock-gate enable, an extra SRAM read enable and a write-back phase of connection controller 3, none of which has yet been shown to change a pin. The partition's survivors act on the path-test units, a plane's input mux, a scan output mux, reset-less registers, the register read strobe, the scan's parity slice and the transmit FIFO pointer.
+- `kx_chip` `routing:top_layer`: the check counts the 76 package ports on the bond pads' TopMetal2 as signal nets above Metal5. No signal wire runs above Metal5 (`make chip-layers`), so this stands as a pending item whose reason starts with 'tool:'.
+- Chip gate-level simulation failed in `signoff-2` from random starts, since the testbench held the resets low from time zero with no edge. The testbench's power-up now gives them edges and turns the assertions on after four clock edges, and `signoff run --only gatesim` passes, but the whole chip run has not been repeated with it.
+- Density of the whole chip: the GDS has only metal fill. The die's Activ is at 28.8% (at least 35%) and GatPoly about 9% (at least 15%), because the partition's rows are less than a quarter used and fill cells carry little diffusion and poly. Activ and GatPoly fill can't stand over the partition's or the pads' cells at the top, and the partition's own layout has no metal fill, so windows over it miss on Metal1 to Metal4 too. Decap cells in the partition's free rows, placed before detailed routing, left no room for the routed repair in a trial; the next attempt must keep room for it or place them after it.
 - Plane 2 of the space stage is never chosen with the specification's first-fit order: every single-slot permutation fits in planes 0 and 1, so no bench run reaches it.
-
-RTL freeze has not been declared.

@@ -50,11 +50,11 @@ module kx_chip_tb;
   wire [31:0] out_data;
   wire out_fp;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic spi_sclk = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'b0;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   wire irq_n;
@@ -112,6 +112,19 @@ module kx_chip_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
   endfunction
+
+  // Power up with a falling edge on rst_n and a rising edge on spi_cs_n before the first clock. A simulator
+  // applies an asynchronous reset on its edge only, so without them the registers that these resets hold
+  // keep a random start's state (the SPI shifter until the first transfer). Resets that soft reset bits
+  // gate reach their registers only at the first clock edges, so the design's assertions wait for four.
+  initial begin
+    $assertoff;
+    #0.1;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
 
   initial begin : clocks
     int half_count;
@@ -215,6 +228,9 @@ module kx_chip_tb;
   longint drive_edge = -1;
   longint stray_fp_edge = -1;
 
+  // the frame that starts in this row is sent without its in_fp
+  longint missing_fp_row = -1;
+
   always @(posedge line_clk) begin
     longint k;
     longint row;
@@ -236,7 +252,7 @@ module kx_chip_tb;
     end else begin
       row = k / ROW_LINE_CLOCKS;
       column = int'((k % ROW_LINE_CLOCKS) / 2);
-      in_fp <= (k % FRAME_LINE_CLOCKS) == 0 || drive_edge == stray_fp_edge;
+      in_fp <= ((k % FRAME_LINE_CLOCKS) == 0 && row != missing_fp_row) || drive_edge == stray_fp_edge;
       for (int port = 0; port < PORTS; port++) begin
         value = line_byte(seed, row, port, column);
         in_data[4 * port +: 4] <= (k % 2 == 0) ? value[7:4] : value[3:0];
@@ -871,8 +887,9 @@ module kx_chip_tb;
   endtask
 
   // Hold LINE_RESET and release it 16 line clocks before a frame's in_fp;
-  // the core relocks on that frame's flag in lock_row
-  task automatic line_reset_until_frame(output longint lock_row);
+  // the core relocks on that frame's flag in lock_row. With pulse_missing
+  // that frame is sent without its in_fp, and the relock waits a frame more.
+  task automatic line_reset_until_frame(input bit pulse_missing, output longint lock_row);
     realtime fp_time;
     spi_break_on_last = 1'b1;
     spi_write(ADDR_CTRL, CTRL_LINE_RESET);
@@ -883,10 +900,15 @@ module kx_chip_tb;
     lock_row = next_frame_row($realtime + 0.5 * ROW_CYCLES * clk_period, 0);
     fp_time = time_of_cycle(lock_row * ROW_CYCLES - CORE_LAG);
     wait_until(fp_time - 16 * line_period - SPI_PERIOD * 39.5);
+    if (pulse_missing)
+      missing_fp_row = lock_row;
     spi_write(ADDR_CTRL, 32'h0);
     idle_to = spi_last_rise;
+    if (pulse_missing)
+      lock_row += FRAME_ROWS;
     lock_begin(lock_row);
-    $display("%0.1f ns: LINE_RESET cleared, relock at row %0d", $realtime, lock_row);
+    $display("%0.1f ns: LINE_RESET cleared, relock at row %0d%s", $realtime, lock_row,
+             pulse_missing ? " after a frame without in_fp" : "");
   endtask
 
   function automatic bit [3:0] nibble_at(longint e, int port);
@@ -1160,7 +1182,8 @@ module kx_chip_tb;
   endtask
 
   // Line soft reset in mid-traffic, released just before an in_fp; the
-  // connections stay and carry from that frame on (R2).
+  // connections stay and carry from that frame on (R2). A second one is
+  // released before a frame that comes without its in_fp.
   task automatic test_reset_line();
     result_t result;
     longint first_row;
@@ -1202,11 +1225,18 @@ module kx_chip_tb;
     drain(3);
     require_checked(first_row, reset_row - 3, "rows before LINE_RESET");
     require_checked(lock_row, current_row() - 6, "rows after LINE_RESET");
+
+    // A second LINE_RESET released before a frame that has no in_fp: the
+    // receiver waits for the next in_fp, so that frame carries 0xFF
+    line_reset_until_frame(1'b1, lock_row);
+    drain(3);
+    require_checked(lock_row - FRAME_ROWS, current_row() - 6, "rows after LINE_RESET with an in_fp missing");
   endtask
 
   // Core soft reset in mid-traffic during a request, released so that an
   // in_fp arrives during initialization (R2). Every connection made before
-  // the reset must be gone and its column must send 0xFF.
+  // the reset must be gone and its column must send 0xFF. The frame that the
+  // core locks on comes without its in_fp.
   task automatic test_reset_core();
     result_t result;
     longint first_row;
@@ -1254,6 +1284,10 @@ module kx_chip_tb;
     idle_until_lock();
     $display("%0.1f ns: CORE_RESET cleared, in_fp of row %0d comes during initialization, lock expected at row %0d",
              $realtime, frame_row, locks[locks.size() - 1].first_row);
+
+    // Send the lock frame without its in_fp. The core reset leaves the
+    // receiver counting, so its row count alone must flag row 0.
+    missing_fp_row = locks[locks.size() - 1].first_row;
 
     // refused while initializing
     spi_write(ADDR_REQUEST, request_word(connect_request(2, 2, 3, 3)));
@@ -1330,7 +1364,7 @@ module kx_chip_tb;
 
   // Request outcomes: REFUSED_INIT, OK, broadcast, OUTPUT_BUSY, NOT_CONNECTED,
   // RANGE for columns 252 and 255 on each side (R6), REFUSED_BUSY, PENDING,
-  // diagnostic reads and disconnects.
+  // diagnostic reads, one slot worked through two planes, and disconnects.
   task automatic test_requests();
     result_t result;
     result_t first;
@@ -1339,6 +1373,10 @@ module kx_chip_tb;
     result_t pending;
     request_t refused;
     request_t running;
+    int crowded;
+    int crowded_in [11] = '{2, 1, 0, 3, 7, -1, 6, 4, 2, -1, 7};
+    int crowded_out [11] = '{4, 0, 2, 3, 5, 4, 1, 7, 4, 5, 5};
+    int crowded_column [PORTS];
     bit [31:0] value;
     realtime started;
     bit seen;
@@ -1420,6 +1458,26 @@ module kx_chip_tb;
     for (int k = 0; k < 4; k++)
       request_at(connect_request(6, 110 + k, k, 120 + k), 150, CODE_OK, result);
 
+    // Work one empty slot with scans that all start on it, a negative input
+    // marking a disconnect. Input 3 then crosses plane 1 at stage 0, and the
+    // last connect finds plane 0 free but plane 1 blocked, so it must win
+    // with the first test of its scan.
+    crowded = 400;
+    while (crowded < SLOTS - 2 && table_model.word[crowded] != '0)
+      crowded++;
+    $display("%0.1f ns: connects and disconnects on slot %0d", $realtime, crowded);
+    foreach (crowded_in[k]) begin
+      if (crowded_in[k] < 0) begin
+        request_at(disconnect_request(crowded_out[k], crowded_column[crowded_out[k]]), crowded, CODE_OK, result);
+      end else begin
+        crowded_column[crowded_out[k]] = 160 + k;
+        request_at(connect_request(crowded_in[k], 40 + k, crowded_out[k], 160 + k), crowded, CODE_OK, result);
+      end
+      if (result.slot != crowded)
+        fail($sformatf("step %0d on slot %0d went to slot %0d", k, crowded, result.slot));
+    end
+    check_diagnostic(crowded, 4'b0000);
+
     // disconnects
     request(disconnect_request(1, 20), CODE_OK, result);
     request(disconnect_request(2, 100), CODE_OK, result);
@@ -1460,10 +1518,56 @@ module kx_chip_tb;
     require_checked(first_row, current_row() - 6, "rows around the disconnects");
   endtask
 
+  // Clear PARITY just after a fabric read of the bad slot and start a scan a
+  // few slots before it, so that the scan reads the slot before the fabric
+  // does again and PARITY_SLOT must show the route search's find.
+  task automatic parity_from_scan(int slot, int slice, request_t r);
+    longint period;
+    int start;
+    int distance;
+    real write_cycle;
+    real clear_cycle;
+    real read_cycle;
+    real fabric_cycle;
+    result_t result;
+    bit [31:0] value;
+
+    // find a REQUEST write whose scan meets the slot between two fabric reads
+    period = slot_period_at($realtime + SPI_PERIOD * 90) + 1;
+    forever begin
+      start = int'((period + scan_offset) % SLOTS);
+      distance = (slot - start + SLOTS) % SLOTS;
+      if (distance >= 2 && distance <= 40) begin
+        write_cycle = 3 * period + 1;
+        clear_cycle = write_cycle - SPI_PERIOD * 41.5 / clk_period;
+        read_cycle = write_cycle + 3.0 * $ceil(3.0 * (distance + 1) / path_units) + 12;
+        fabric_cycle = 3 * slot + 2 + ROW_CYCLES * $floor((read_cycle - 3 * slot - 2) / ROW_CYCLES);
+        if (fabric_cycle < clear_cycle - 4 * MARGIN && fabric_cycle + ROW_CYCLES > read_cycle + 4 * MARGIN)
+          break;
+      end
+      period++;
+    end
+
+    // the REQUEST write follows the clear back to back
+    wait_until(time_of_cycle(clear_cycle) - SPI_PERIOD * 39.5);
+    spi_write(ADDR_STATUS, 32'h1 << STATUS_PARITY);
+    request(r, CODE_PARITY, result);
+
+    // the start learned from a request written at any point of a slot period can be one slot early
+    if (result.start != start && result.start != (start + SLOTS - 1) % SLOTS)
+      fail($sformatf("scan for the parity race started at slot %0d, planned %0d", result.start, start));
+    spi_read(ADDR_PARITY_SLOT, value);
+    if (value != {19'h0, 1'b1, 2'(slice), 1'b0, 9'(slot)})
+      fail($sformatf("PARITY_SLOT %08x after a scan from slot %0d met bad slot %0d first, expected slice %0d found by the route search",
+                     value, result.start, slot, slice));
+    $display("%0.1f ns: scan from slot %0d found slot %0d slice %0d before the fabric read it", $realtime, start, slot, slice);
+  endtask
+
   // Parity injection: the written slot's egress writes are blocked, so the
   // older connection in that slot freezes, PARITY and PARITY_SLOT record the
   // fabric's find, and later scans end with PARITY. Then each of the four
-  // slices goes bad on its own, with a core soft reset before each.
+  // slices goes bad on its own, with a core soft reset before each, and a
+  // scan that reaches the bad word ahead of the fabric records its own find.
   task automatic test_parity();
     result_t result;
     result_t shared;
@@ -1548,6 +1652,7 @@ module kx_chip_tb;
       spi_read(ADDR_PARITY_SLOT, value);
       if (value[8:0] != injected.slot || value[11:10] != k)
         fail($sformatf("PARITY_SLOT %08x, expected slot %0d slice %0d", value, injected.slot, k));
+      parity_from_scan(injected.slot, k, connect_request(2 * k, 70, 2 * k + 1, 71));
     end
     drain(3);
     require_checked(lock_row, current_row() - 6, "rows after the last bad slice");
@@ -1699,8 +1804,8 @@ module kx_chip_tb;
   task automatic test_clock_stop();
     result_t result;
     int outputs [7] = '{1, 3, 4, 5, 6, 7, 0};
-    int stall_columns [2] = '{16, 17};
-    int kept [2];
+    int stall_columns [3] = '{16, 17, 16};
+    int kept [3];
     longint first_row;
     longint lock_row;
     longint reset_row;
@@ -1732,12 +1837,13 @@ module kx_chip_tb;
     drain(3);
     require_checked(first_row, current_row() - 6, "rows around the short stalls");
 
-    // Run the long stalls twice, the clk stall one column later the second
-    // time, so that the receive read pointer is odd in one and even in the other
-    for (int n = 0; n < 2; n++) begin
+    // Run the long stalls three times, the clk stall one column later the
+    // second time, so that the receive read pointer is odd in one and even in
+    // the other
+    for (int n = 0; n < 3; n++) begin
       if (n == 0)
         reset_row = current_row();
-      line_reset_until_frame(lock_row);
+      line_reset_until_frame(1'b0, lock_row);
       if (n == 0)
         require_checked(first_row, reset_row - 3, "rows before the long stalls");
 
@@ -1776,7 +1882,9 @@ module kx_chip_tb;
         fail($sformatf("clk stall: no boundary between kept and lost columns in TU-12 columns 0 to 6 (%0d)", kept[n]));
 
       // Make up the clk stall with two line_clk stalls whose transmit read
-      // pointers are four entries apart, so that they differ in the top bit
+      // pointers are four entries apart, so that they differ in the top bit.
+      // In the third round they are two entries apart, so that one of them
+      // stops the pointer on a Gray code that ends in 1.
       transmit_stall(row_edge + ROW_LINE_CLOCKS, 3, STALL / 2, IDLE_PORT, stop_edge);
       wait_rows(1.2);
       next_edge = row_start_after(stop_edge + 10, IDLE_PORT);
@@ -1786,15 +1894,17 @@ module kx_chip_tb;
       end
       next_edge += ROW_LINE_CLOCKS;
       column = 3;
-      while (((next_edge + 2 * column + 1 - stop_edge) / 2) % 8 != 4)
+      while (((next_edge + 2 * column + 1 - stop_edge) / 2) % 8 != ((n < 2) ? 4 : 2))
         column++;
       transmit_stall(next_edge, column, STALL / 2, IDLE_PORT, stop_edge);
     end
     if (kept[1] - kept[0] != stall_columns[1] - stall_columns[0])
       fail($sformatf("clk stalls one column apart kept TU-12 columns below %0d and below %0d", kept[0], kept[1]));
+    if (kept[2] != kept[0])
+      fail($sformatf("clk stalls at the same column kept TU-12 columns below %0d and below %0d", kept[0], kept[2]));
 
     // relock and carry traffic again
-    line_reset_until_frame(lock_row);
+    line_reset_until_frame(1'b0, lock_row);
     wait_rows(4);
     drain(3);
     require_checked(lock_row, current_row() - 6, "rows after the long stalls");

@@ -86,3 +86,14 @@ limit (a Metal1 rail), of the chip 31.6% (a TopVia2 cut into a strap), and the r
 The six VDD pads carry 1.0 to 16.8 mA, 43.45 mA in all, and the six VSS pads 0.8 to 18.6 mA. The I/O
 library states no DC limit for its supply pads, so only their metal is judged. ``make flat-timing`` on the
 same outputs passed, with the figures of ``flat-1.rst``.
+
+signoff-3: the chip again, with the mended power-up
+---------------------------------------------------
+
+``signoff run signoff/kx_chip.toml -j 8`` at 66bbffa, with the same layout and the partition's report of
+``signoff-2``, gives **SIGNOFF OPEN**: 27 checks pass, gatesim among them (24 of 24 items), and record holds
+the figures of ``runs/signoff.csv``. Open and listed: mutants (24 of 30), ``routing:top_layer``, the six
+density rules of drc, and levels, since the partition's own verdict is OPEN. The partition's draw at the
+same commit, ``signoff run signoff/kx_core.toml --only design,bench,coverage,gatesim,mutants``, caught 25 of
+30 and 18 of 20 in control logic, with bench, coverage and gatesim passing. The partition's whole run was
+not repeated after the testbench changes, which touch neither its RTL nor its layout.

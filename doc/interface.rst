@@ -51,7 +51,8 @@ transfer   bits after the command byte
 write      32 data bits on ``spi_mosi``. The write takes effect after the 40th rising edge. A transfer that
            ends earlier writes nothing, and bits after the 40th are ignored.
 read       8 turnaround bits (``spi_miso`` is 0), then the 32 register bits on ``spi_miso``. The register
-           is sampled once, between the 8th and the 16th rising edge.
+           is sampled once, on the second to fourth rising edge of ``clk`` after the 8th rising edge of
+           ``spi_sclk``. A change after that is seen only by the next read.
 =========  ============================================================================================
 
 Raising ``spi_cs_n`` at any point aborts the transfer, and the next transfer starts with a new command byte.

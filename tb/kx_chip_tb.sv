@@ -1379,6 +1379,11 @@ module kx_chip_tb;
     int crowded_column [PORTS];
     bit [31:0] value;
     realtime started;
+    realtime duration;
+    realtime read_started;
+    realtime sample_edge;
+    realtime load_edge;
+    request_t late;
     bit seen;
     longint first_row;
     start_run(1'b1);
@@ -1441,6 +1446,37 @@ module kx_chip_tb;
     finish_request(running, started, irq_fall, value, result);
     if (result.start != pending.start)
       fail($sformatf("START changed from %0d to %0d", pending.start, result.start));
+    clear_status(32'h1 << STATUS_DONE);
+
+    // time a request that writes nothing, from its REQUEST write to DONE
+    late = connect_request(2, 7, 1, 20);
+    spi_write(ADDR_REQUEST, request_word(late));
+    started = spi_last_rise;
+    wait_irq(3 * ROW_CYCLES, seen);
+    duration = irq_fall - started;
+    spi_read(ADDR_RESULT, value);
+    finish_request(late, started, irq_fall, value, result);
+    clear_status(32'h1 << STATUS_DONE);
+
+    // A STATUS read whose command byte ends about four SPI periods before the
+    // same request ends must still show it running, and the next read DONE.
+    spi_write(ADDR_REQUEST, request_word(late));
+    started = spi_last_rise;
+    wait_until(started + duration - SPI_PERIOD * 11.5);
+    read_started = $realtime;
+    sample_edge = read_started + SPI_PERIOD * 7.5;
+    load_edge = read_started + SPI_PERIOD * 15.5;
+    spi_read(ADDR_STATUS, value);
+    $display("%0.1f ns: STATUS read across DONE reads %08x, DONE %0.0f cycles after the command byte and %0.0f before the load",
+             $realtime, value, (irq_fall - sample_edge) / clk_period, (load_edge - irq_fall) / clk_period);
+    if (irq_fall < sample_edge + 8 * clk_period || irq_fall > load_edge)
+      fail($sformatf("DONE %0.0f cycles after the command byte of the STATUS read, outside the window",
+                     (irq_fall - sample_edge) / clk_period));
+    if ((value & 32'h06) != (32'h1 << STATUS_BUSY))
+      fail($sformatf("STATUS read before DONE reads %08x, expected BUSY without DONE", value));
+    expect_register(ADDR_STATUS, 32'h06, 32'h1 << STATUS_DONE, "STATUS on the read after DONE");
+    spi_read(ADDR_RESULT, value);
+    finish_request(late, started, irq_fall, value, result);
     clear_status(32'h1 << STATUS_DONE);
 
     // connection words as the model has them

@@ -75,7 +75,7 @@ eco-1         routed ECO of route-7 for one hold pin, two loads and three clock 
 route-8       the routed partition with margins at every repair, which replaced the ECO
 chip-2        the routed top on the partition's views, seal ring and metal fill
 flat-1        flat timing of the chip over the partition, both modes, every corner
-signoff-2     full sign-off of both levels on route-8 and chip-2, and the chip again (signoff-3)
+signoff-2     full sign-off of both levels on route-8 and chip-2, the chip again (signoff-3), the partition signed off (signoff-4) and the chip after it (signoff-5)
 ============  ===============================================================================
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``

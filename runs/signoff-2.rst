@@ -97,3 +97,21 @@ density rules of drc, and levels, since the partition's own verdict is OPEN. The
 same commit, ``signoff run signoff/kx_core.toml --only design,bench,coverage,gatesim,mutants``, caught 25 of
 30 and 18 of 20 in control logic, with bench, coverage and gatesim passing. The partition's whole run was
 not repeated after the testbench changes, which touch neither its RTL nor its layout.
+
+signoff-4: the partition signed off
+-----------------------------------
+
+The interface now states when a register read is sampled (on the second to fourth ``clk`` edge after the
+8th ``spi_sclk`` edge), and the ``requests`` run times a STATUS read so that DONE sets after that point and
+before the shifter's load. That catches the partition's mutant 25. ``signoff run signoff/kx_core.toml -j 8``
+at 8d51e10, in the project's own checkout, on the layout of ``route-8``, gives **SIGNOFF PASS kx_core**: 29
+checks pass (lock, mutants 26 of 30 and 18 of 20 among them), and frozen, rebuilt, levels, goals and faults
+have nothing to judge. It took 49 minutes, 48 of them in DRC. Its figures equal those of ``signoff-2``:
+setup +0.373 ns, hold +0.042 ns, IR drop 0.068%, 52.15 mW, no DRC marker.
+
+signoff-5: the chip with the signed-off partition
+-------------------------------------------------
+
+``signoff run signoff/kx_chip.toml -j 8`` at 8d51e10, after ``signoff-4``, gives **SIGNOFF OPEN**: 28 checks
+pass, levels now among them, and record holds the recorded figures. Open and listed: mutants (24 of 30),
+``routing:top_layer`` and the six density rules of drc. The chip's DRC took 21 minutes.

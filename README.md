@@ -8,7 +8,7 @@ The routed chip (run `chip-2`): pads and partition in grey, bond pads, core ring
 
 ## Targets and measured results
 
-The design is **not signed off**. Figures come from the runs named, at the commit given; runs/README.rst lists every run. `route-8` is the partition of the RTL of f94b220 (`PATH_UNITS` 2) routed with the flow of 4211ad2; `chip-2` is the top of f041477 and 7d8ed2d on its views; `signoff-2` is the full sign-off of both at 1124e1c and `signoff-3` the chip's again at 66bbffa (runs/signoff-2.rst). Both levels end **SIGNOFF OPEN**: `kx_core` on its mutants alone, `kx_chip` on its mutants, the package ports' layer, density and the partition's OPEN verdict, each listed in signoff/pending.
+The partition `kx_core` is **signed off** (SIGNOFF PASS, run `signoff-4` at 8d51e10); the chip `kx_chip` is **not signed off**. Figures come from the runs named, at the commit given; runs/README.rst lists every run. `route-8` is the partition of the RTL of f94b220 (`PATH_UNITS` 2) routed with the flow of 4211ad2; `chip-2` is the top of f041477 and 7d8ed2d on its views; `signoff-2` is the full sign-off of both at 1124e1c and `signoff-3` the chip's again at 66bbffa (runs/signoff-2.rst). `signoff-4` is the partition's run again at 8d51e10, which gives SIGNOFF PASS, and `signoff-5` the chip's after it, which gives SIGNOFF OPEN (28 checks pass) on its mutants, the package ports' layer and density, each listed in signoff/pending.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -29,9 +29,9 @@ The design is **not signed off**. Figures come from the runs named, at the commi
 | scan | chains on the port data pads, at most 32, each in one clock domain | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist by `make scan-sim` | `route-8` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.068% (0.82 mV), `kx_chip` 0.393% (4.72 mV) at 52.6 mW | `signoff-2` |
 | DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut), ring sides at most 5.3%; supply pads 0.8 to 18.6 mA, for which the I/O library states no limit | `make em-check` on `signoff-2` |
-| DRC and LVS | no marker, no waiver | `kx_core`: DRC and LVS pass. `kx_chip`: LVS passes; DRC misses only on density (global Activ and GatPoly, and Metal1 to Metal4 in windows over the partition) | `signoff-2`, `signoff-3` |
+| DRC and LVS | no marker, no waiver | `kx_core`: DRC and LVS pass. `kx_chip`: LVS passes; DRC misses only on density (global Activ and GatPoly, and Metal1 to Metal4 in windows over the partition) | `signoff-4`, `signoff-5` |
 | seal ring and fill | in the GDS | the kit's seal ring and its Metal1 to TopMetal2 fill; no Activ or GatPoly fill | `chip-2` |
-| mutants | 85% of 30, 70% of 20 in control logic | chip draw 24 of 30 (80%), control 20 of 20; partition draw 25 of 30 (83%), control 18 of 20 (90%) | `signoff-3`, `signoff run --only mutants` at 66bbffa |
+| mutants | 85% of 30, 70% of 20 in control logic | partition draw 26 of 30 (87%), control 18 of 20 (90%); chip draw 24 of 30 (80%), control 20 of 20 | `signoff-4`, `signoff-5` at 8d51e10 |
 | coverage | 90% of lines and branches | passes at both levels (`signoff run --only coverage`, in CI) | CI |
 
 ## RTL freeze
@@ -88,9 +88,9 @@ The project's own checks, each shown failing on bad inputs in runs/checks-1.rst 
 
 ## Open items
 
-The design is not signed off. The items below stand in signoff/pending, or are not yet met:
+The chip is not signed off. The items below stand in signoff/pending, or are not yet met:
 
-- Mutants of both draws are one or two short of 85%. The chip's six survivors act on reset-less registers reloaded before use, a receive FIFO head reload, a clock-gate enable and an extra SRAM read enable in a write cycle. The partition's five act on a scan output mux fed by a tie cell, reset-less registers reloaded before use, a plane-2 path-test state that no decisive test reads, and a register read strobe that the interface's sampling window also allows. None of them changes a pin that the interface defines.
+- The chip's mutant draw is two short of 85% (24 of 30). Its six survivors act on reset-less registers reloaded before use, a receive FIFO head reload, a clock-gate enable and an extra SRAM read enable in a write cycle, none of which changes a pin that the interface defines. The partition's draw passes (26 of 30); its four survivors are of the same kinds.
 - `kx_chip` `routing:top_layer`: the check counts the 76 package ports on the bond pads' TopMetal2 as signal nets above Metal5. No signal wire runs above Metal5 (`make chip-layers`), so this stands as a pending item whose reason starts with 'tool:'.
 - Density of the whole chip: the GDS has only metal fill. The die's Activ is at 28.8% (at least 35%) and GatPoly about 9% (at least 15%), because the partition's rows are less than a quarter used and fill cells carry little diffusion and poly. Activ and GatPoly fill can't stand over the partition's or the pads' cells at the top, and the partition's own layout has no metal fill, so windows over it miss on Metal1 to Metal4 too. Decap cells in the partition's free rows, placed before detailed routing, left no room for the routed repair in a trial; the next attempt must keep room for it or place them after it.
 - Plane 2 of the space stage is never chosen with the specification's first-fit order: every single-slot permutation fits in planes 0 and 1, so no bench run reaches it.

@@ -170,7 +170,9 @@ def git_commit(root):
     try:
         commit = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"],
                                 check=True, capture_output=True, text=True).stdout.strip()
-        dirty = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no"],
+        # The sign-off run itself rewrites the run table and the generated sheets before this one
+        dirty = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no", "--",
+                                ".", ":!runs/signoff.csv", ":!doc/board_timing.rst", ":!doc/pad_list.rst"],
                                check=True, capture_output=True, text=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"no git commit: {error}")

@@ -3,9 +3,19 @@
 read_db $::env(KX_ODB)
 write_abstract_lef -bloat_occupied_layers $::env(KX_VIEWS)/kx_core.lef
 
-# Write the netlist without fill, which has no function
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $::env(KX_VIEWS)/kx_core.v
-puts "core_abstract: wrote kx_core.lef and kx_core.v"
+# Write the netlist without fill and decap cells, which have no signal pin
+set block [ord::get_db_block]
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+  }
+  if {!$signals && [$master getName] ni $physical} { lappend physical [$master getName] }
+}
+write_verilog -remove_cells $physical $::env(KX_VIEWS)/kx_core.v
+puts "core_abstract: wrote kx_core.lef and kx_core.v without [join [lsort $physical] {, }]"
 
 # Add the gate area behind each input pin and the diffusion area behind each output pin to the abstract,
 # which write_abstract_lef leaves out, so that the top's antenna check sees the nets that cross its edge
@@ -25,7 +35,6 @@ while {[gets $lef line] >= 0} {
 }
 close $lef
 
-set block [ord::get_db_block]
 set pin_area [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue

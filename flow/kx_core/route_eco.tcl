@@ -53,11 +53,54 @@ foreach inst [$block getInsts] {
 utl::report "Route ECO: $touched cells added, moved or resized"
 global_route -end_incremental
 
+# Clear the decaps around each gate of a violating net
+# Antenna repair puts the diode of a Metal2 violation in the row above or below the gate. Where decaps
+# fill those rows, the legalizer moved it 60 um away, the router joined it through Metal3, and the
+# Metal2 wire at the gate stayed unprotected round after round.
+proc clear_decaps_near_antennas {} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_2_eco_antennas.log
+  check_antennas -report_violating_nets -report_file $report
+  set in [open $report r]
+  set names [regexp -all -inline -line {^Net: (\S+)} [read $in]]
+  close $in
+  if {$names eq ""} {
+    utl::error FLW 902 "Route ECO: no violating net read from $report"
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+  set cleared 0
+  foreach {line name} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 903 "Route ECO: net $name of the antenna report not found"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {[$box xMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y0 [expr {[$box yMin] - $row_height}]
+      set y1 [expr {[$box yMax] + $row_height}]
+      foreach inst [$block getInsts] {
+        if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+        set decap [$inst getBBox]
+        if {[$decap xMax] > $x0 && [$decap xMin] < $x1 && [$decap yMax] > $y0 && [$decap yMin] < $y1} {
+          odb::dbInst_destroy $inst
+          incr cleared
+        }
+      }
+    }
+  }
+  utl::report "Route ECO: cleared $cleared decaps beside [expr {[llength $names] / 2}] violating nets"
+}
+
 # Route again, and repair the antennas of the new wires. A diode's own route can break the rule on a
 # neighbouring net, so repeat until the check is clean, and stop the flow if it never is.
 detailed_route {*}$::all_args
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
+  clear_decaps_near_antennas
   repair_antennas
   detailed_route {*}$::all_args
   incr rounds

@@ -114,7 +114,7 @@ bit    name             access  set when
 6      ALIGN            W1C     an ingress frame flag arrived away from its expected place
 =====  ===============  ======  ===================================================================
 
-``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN. It is driven by a 16 mA pad and settles within 8.5 ns of the ``clk`` edge at the register that changes it, into 5 pF. The host samples it at its own time. The board timing sheet also gives its delay from the edge at the ``clk`` pin.
+``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN. It comes from a register, so it changes on the ``clk`` edge after the STATUS or IRQ_EN bit that sets or clears it, and ``rst_n`` low sets it high at once. It is driven by a 16 mA pad and settles within 8.5 ns of the ``clk`` edge at the register that changes it, into 5 pF. The host samples it at its own time. The board timing sheet also gives its delay from the edge at the ``clk`` pin.
 
 REQUEST
 ~~~~~~~
@@ -231,6 +231,6 @@ No port accepts a transfer while the logic behind it is in reset or initializing
 Test mode
 ---------
 
-With ``test_mode`` at 1, every asynchronous reset is taken straight from ``rst_n``, every clock gate is open, and ``out_data[k]`` shows the end of scan chain k, whose input is ``in_data[k]``. With ``scan_en`` at 1 the chains shift on every rising clock edge. Hold ``rst_n`` high while shifting.
+With ``test_mode`` at 1, every asynchronous reset is taken straight from ``rst_n``, every clock gate is open, and ``out_data[k]`` shows the end of scan chain k, whose input is ``in_data[k]``. ``out_data[31]`` drives 0. With ``scan_en`` at 1 the chains shift on every rising clock edge. Hold ``rst_n`` high while shifting.
 
 The chip has 31 chains, on ``in_data[0]`` to ``in_data[30]`` and ``out_data[0]`` to ``out_data[30]``, each in one clock domain, and shifts at up to 20 MHz with ``clk``, ``line_clk`` and ``spi_sclk`` driven from the same tester edge. Change every input 4 to 10 ns after the shift edge and strobe every output 10 ns before the next one. The inputs must hold past the clock's insertion delay, and a chain that ends on a falling-edge register launches its last bit in the middle of the cycle.

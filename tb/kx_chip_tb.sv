@@ -503,6 +503,8 @@ module kx_chip_tb;
         spi_sclk = 1'b1;
         spi_received[47 - n] = spi_miso;
         spi_last_rise = $realtime;
+        if (n == 39 && spi_bits[47])
+          register_written(spi_bits[46:40], spi_bits[39:8]);
         if (n == spi_count - 1 && spi_break_on_last)
           break_sync();
         #(SPI_PERIOD / 2.0);
@@ -537,6 +539,8 @@ module kx_chip_tb;
     bit [47:0] received;
     spi_transfer({1'b0, address, 40'h0}, 48, -1, received);
     data = received[31:0];
+    if (address == ADDR_STATUS)
+      status_seen(data);
     if (received[39:32] != 8'h00)
       fail($sformatf("read of register %02x: turnaround bits %02x, expected 00", address, received[39:32]));
   endtask
@@ -578,6 +582,329 @@ module kx_chip_tb;
   function automatic longint slot_period_at(realtime t);
     return longint'($floor(cycle_at(t) / 3.0));
   endfunction
+
+  // Interrupt expectation. Entries 0 to 4 hold STATUS bits 2 to 6, entries 5
+  // to 9 their IRQ_EN bits, each 0, 1 or undecided. A change is known as a
+  // window of clk edges: the entry keeps its value before the window, is free
+  // inside it and takes the new value at its end.
+  localparam int UNDECIDED = 2;
+
+  // The interface bounds no delay from the 40th spi_sclk edge of a write to
+  // its effect, so the bench allows up to the 16 clk edges that its status
+  // clears already wait.
+  localparam int WRITE_FIRST = 1;
+  localparam int WRITE_LAST = 16;
+
+  typedef struct {
+    int entry;
+    longint from;
+    longint to;
+    int value;
+    int request;
+  } irq_event_t;
+
+  irq_event_t irq_events [$];
+  int irq_settled [10] = '{default: UNDECIDED};
+  longint clk_edges = 0;
+  bit model_init = 1'b1;
+  bit model_inject = 1'b0;
+  int request_count = 0;
+  int request_running = 0;
+  longint request_from = 0;
+  longint request_to = 0;
+
+  function automatic void irq_expect(int entry, longint from, longint to, int value, int request = 0);
+    irq_event_t change;
+    change.entry = entry;
+    change.from = from;
+    change.to = to;
+    change.value = value;
+    change.request = request;
+    irq_events.push_back(change);
+  endfunction
+
+  function automatic void status_expect(int status_bit, longint from, longint to, int value, int request = 0);
+    irq_expect(status_bit - STATUS_DONE, from, to, value, request);
+  endfunction
+
+  // entries after clk edge k; settled changes are dropped, so k never goes back
+  function automatic void irq_state(longint k, output int state [10]);
+    while (irq_events.size() > 0 && k >= irq_events[0].to) begin
+      irq_settled[irq_events[0].entry] = irq_events[0].value;
+      void'(irq_events.pop_front());
+    end
+    state = irq_settled;
+    foreach (irq_events[n])
+      if (k >= irq_events[n].from)
+        state[irq_events[n].entry] = (k >= irq_events[n].to) ? irq_events[n].value : UNDECIDED;
+  endfunction
+
+  function automatic string irq_text(int state [10], int base);
+    string text;
+    text = "";
+    for (int b = 4; b >= 0; b--)
+      text = {text, (state[base + b] == UNDECIDED) ? "u" : $sformatf("%0d", state[base + b])};
+    return text;
+  endfunction
+
+  // rst_n clears every register at once; the pin is free until the next clk edge
+  function automatic void irq_reset();
+    irq_events.delete();
+    for (int n = 0; n < 10; n++)
+      irq_expect(n, clk_edges, clk_edges + 1, 0);
+    model_init = 1'b1;
+    model_inject = 1'b0;
+    request_running = 0;
+  endfunction
+
+  function automatic bit bad_word_stored();
+    for (int s = 0; s < SLOTS; s++)
+      if (!word_good(table_model.word[s]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // first cycle from c on in which the fabric read of slot s has set PARITY
+  function automatic real fabric_check_after(int s, real c);
+    real target;
+    target = ROW_CYCLES * $floor(c / ROW_CYCLES) + 3 * s + 2;
+    while (target < c)
+      target += ROW_CYCLES;
+    return target;
+  endfunction
+
+  // After PARITY is cleared, the next fabric read of a bad word sets it again
+  function automatic void parity_returns(longint first);
+    real now;
+    real soonest;
+    real after;
+    now = cycle_at($realtime);
+    soonest = NEVER;
+    after = NEVER;
+    for (int s = 0; s < SLOTS; s++)
+      if (!word_good(table_model.word[s])) begin
+        if (fabric_check_after(s, now - MARGIN) < soonest)
+          soonest = fabric_check_after(s, now - MARGIN);
+        if (fabric_check_after(s, now + WRITE_LAST + MARGIN) < after)
+          after = fabric_check_after(s, now + WRITE_LAST + MARGIN);
+      end
+    if (soonest >= NEVER)
+      return;
+
+    // a read that may meet the clear leaves the bit free until the read after it
+    if (soonest > now + WRITE_LAST + MARGIN)
+      status_expect(STATUS_PARITY, clk_edges + longint'(soonest - now) - MARGIN,
+                    clk_edges + longint'(soonest - now) + MARGIN, 1);
+    else
+      status_expect(STATUS_PARITY, first, clk_edges + longint'(after - now) + MARGIN, 1);
+  endfunction
+
+  // DONE comes no earlier than a full scan and within the bound that the interface gives for the request
+  task automatic request_written(bit [31:0] data, longint first, longint last);
+    bit range;
+    if (model_init) begin
+      status_expect(STATUS_REFUSED_INIT, first, last, 1);
+      return;
+    end
+    if (request_running != 0) begin
+      if (last < request_from) begin
+        status_expect(STATUS_REFUSED_BUSY, first, last, 1);
+        return;
+      end
+      if (first <= request_to)
+        fail("testbench: REQUEST written while the running request may be ending");
+    end
+    range = data[23:16] > 251 || data[7:0] > 251;
+    request_count++;
+    request_running = request_count;
+
+    // RANGE ends at once, which the bench takes as 64 cycles
+    if (range) begin
+      request_from = first;
+      request_to = clk_edges + 64;
+    end else if (data[31]) begin
+      request_from = clk_edges + 1512;
+      request_to = last + 1552;
+    end else begin
+      request_from = clk_edges + 4536 / path_units;
+      request_to = last + 4536 / path_units + 30;
+    end
+    status_expect(STATUS_DONE, request_from, request_to, 1, request_running);
+    if (!range && bad_word_stored())
+      status_expect(STATUS_PARITY, first, request_to, 1, request_running);
+
+    // an injected write-back sets PARITY at a fabric read that the bench does not time
+    if (!range && model_inject)
+      status_expect(STATUS_PARITY, first, first, UNDECIDED, request_running);
+  endtask
+
+  // CORE_RESET abandons a running request, which then never sets DONE
+  function automatic void request_abandon(longint first, longint last);
+    if (request_running == 0)
+      return;
+    if (last < request_from) begin
+      for (int n = irq_events.size() - 1; n >= 0; n--)
+        if (irq_events[n].request == request_running)
+          irq_events.delete(n);
+    end else if (first <= request_to) begin
+      status_expect(STATUS_DONE, first, first, UNDECIDED);
+    end
+    request_running = 0;
+  endfunction
+
+  // every write that reaches its 40th rising edge
+  task automatic register_written(bit [6:0] address, bit [31:0] data);
+    longint first;
+    longint last;
+    first = clk_edges + WRITE_FIRST;
+    last = clk_edges + WRITE_LAST;
+    case (address)
+      ADDR_CTRL: begin
+        model_inject = data[4];
+        if (data[1]) begin
+          model_init = 1'b1;
+          request_abandon(first, last);
+        end
+      end
+      ADDR_STATUS: begin
+        for (int b = STATUS_DONE; b <= STATUS_ALIGN; b++)
+          if (data[b])
+            status_expect(b, first, last, 0);
+        if (data[STATUS_PARITY])
+          parity_returns(first);
+      end
+      ADDR_IRQ_EN:
+        for (int b = STATUS_DONE; b <= STATUS_ALIGN; b++)
+          irq_expect(5 + b - STATUS_DONE, first, last, int'(data[b]));
+      ADDR_REQUEST:
+        request_written(data, first, last);
+      default: ;
+    endcase
+  endtask
+
+  // A STATUS read settles INIT and any sticky bit that the bench could not time
+  function automatic void status_seen(bit [31:0] data);
+    int state [10];
+    if (!data[STATUS_INIT])
+      model_init = 1'b0;
+    irq_state(clk_edges, state);
+    for (int b = STATUS_DONE; b <= STATUS_ALIGN; b++)
+      if (data[b] && state[b - STATUS_DONE] == UNDECIDED)
+        status_expect(b, clk_edges, clk_edges, 1);
+  endfunction
+
+  // ALIGN rises once the core takes a stray frame flag
+  function automatic void align_expected(longint drive);
+    realtime sampled;
+    longint first;
+    sampled = first_line_edge + (drive + 1) * line_period;
+    first = clk_edges + longint'($floor((sampled - $realtime) / clk_period));
+    status_expect(STATUS_ALIGN, first, first + CORE_LAG + MARGIN, 1);
+  endfunction
+
+  // pin checks, once per clk cycle half a period after the rising edge
+  longint irq_cycles = 0;
+  longint irq_judged = 0;
+  bit irq_wrong = 1'b0;
+  longint miso_cycles = 0;
+  bit miso_wrong = 1'b0;
+  realtime select_high_from = 0;
+  logic miso_probe_on = 1'b0;
+  logic miso_probe_level = 1'b0;
+  longint tail_cycles = 0;
+  bit tail_wrong = 1'b0;
+  realtime test_mode_rise = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(negedge rst_n)
+    irq_reset();
+
+  always @(posedge spi_cs_n)
+    select_high_from = $realtime;
+
+  function automatic string probe_word(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  // A two-state simulator reads a net without a tristate driver as 0, so a weak probe of both levels backs
+  // the z check
+  assign (weak0, weak1) spi_miso = miso_probe_on ? miso_probe_level : 1'bz;
+
+  always @(posedge test_mode)
+    test_mode_rise = $realtime;
+
+  always @(negedge clk) begin
+    int state [10];
+    bit low;
+    bit high;
+    logic expected;
+    bit floating;
+    bit follows_up;
+    bit follows_down;
+    irq_state(clk_edges, state);
+    low = 1'b0;
+    high = 1'b1;
+    for (int b = 0; b < 5; b++) begin
+      if (state[b] == 1 && state[5 + b] == 1)
+        low = 1'b1;
+      if (state[b] != 0 && state[5 + b] != 0)
+        high = 1'b0;
+    end
+    irq_cycles++;
+    if (low || high) begin
+      irq_judged++;
+      expected = low ? 1'b0 : 1'b1;
+      if (irq_n !== expected) begin
+        if (!irq_wrong)
+          fail($sformatf("irq_n %b after clk edge %0d, expected %b (STATUS 6:2 %s, IRQ_EN 6:2 %s)", irq_n, clk_edges,
+                         expected, irq_text(state, 0), irq_text(state, 5)));
+        irq_wrong = 1'b1;
+      end else begin
+        irq_wrong = 1'b0;
+      end
+    end else if (irq_n !== 1'b0 && irq_n !== 1'b1) begin
+      fail($sformatf("irq_n %b after clk edge %0d", irq_n, clk_edges));
+    end
+
+    // out_data[31] ends no scan chain and drives 0 in test mode
+    if (test_mode === 1'b1 && $realtime > test_mode_rise) begin
+      tail_cycles++;
+      if (out_data[31] !== 1'b0) begin
+        if (!tail_wrong)
+          fail($sformatf("out_data[31] %b in test mode, expected 0", out_data[31]));
+        tail_wrong = 1'b1;
+      end else begin
+        tail_wrong = 1'b0;
+      end
+    end
+
+    // The interface gives no disable time, so the pad must be off at every sample after spi_cs_n rises
+    if (spi_cs_n === 1'b1 && $realtime > select_high_from) begin
+      floating = spi_miso === 1'bz;
+      miso_probe_on = 1'b1;
+      miso_probe_level = 1'b1;
+      #0.001;
+      follows_up = spi_miso === 1'b1;
+      miso_probe_level = 1'b0;
+      #0.001;
+      follows_down = spi_miso === 1'b0;
+      miso_probe_on = 1'b0;
+      if (spi_cs_n === 1'b1) begin
+        miso_cycles++;
+        if (!floating || !follows_up || !follows_down) begin
+          if (!miso_wrong)
+            fail($sformatf("spi_miso driven with spi_cs_n high since %0.1f ns: %s, %s a weak 1, %s a weak 0",
+                           select_high_from, probe_word(floating, "z", "not z"),
+                           probe_word(follows_up, "follows", "overrides"), probe_word(follows_down, "follows", "overrides")));
+          miso_wrong = 1'b1;
+        end else begin
+          miso_wrong = 1'b0;
+        end
+      end
+    end
+  end
 
   realtime irq_fall;
 
@@ -972,6 +1299,14 @@ module kx_chip_tb;
       fail("STATUS.ALIGN is set");
     if (status[STATUS_PARITY] != parity_expected)
       fail($sformatf("STATUS.PARITY is %0d at the end of the run", status[STATUS_PARITY]));
+    $display("%0.1f ns: irq_n judged in %0d of %0d clk cycles, spi_miso in %0d with spi_cs_n high, out_data[31] in %0d",
+             $realtime, irq_judged, irq_cycles, miso_cycles, tail_cycles);
+    if (irq_judged == 0)
+      fail("irq_n was never judged");
+    if (miso_cycles == 0)
+      fail("spi_miso was never judged");
+    if (test_name == "test_mode" && tail_cycles == 0)
+      fail("out_data[31] was never judged in test mode");
     $display("%0.1f ns: %0d rows checked, %0d errors", $realtime, rows_checked, errors);
     if (rows_checked == 0)
       fail("no egress row was checked");
@@ -1794,9 +2129,10 @@ module kx_chip_tb;
   endtask
 
   // Test mode with scan_en low: CTRL.CORE_RESET and CTRL.LINE_RESET reset
-  // nothing, so out_fp keeps its place (R7). out_data is not judged in test
-  // mode. Chip select no longer resets the SPI shifter there, so the soft
-  // resets are written in one transfer and act once test_mode falls.
+  // nothing, so out_fp keeps its place (R7). Of out_data only bit 31, which
+  // ends no chain, is judged in test mode. Chip select no longer resets the
+  // SPI shifter there, so the soft resets are written in one transfer and act
+  // once test_mode falls.
   task automatic test_test_mode();
     result_t result;
     longint first_row;
@@ -1865,6 +2201,7 @@ module kx_chip_tb;
     // stray pulse on the high nibble of column 100, four rows into the next frame
     stray_row = next_frame_row($realtime, ROW_CYCLES) + 4;
     stray_fp_edge = stream_edge + ROW_LINE_CLOCKS * stray_row + 200;
+    align_expected(stray_fp_edge);
     $display("%0.1f ns: stray in_fp planned in row %0d", $realtime, stray_row);
     wait_cycle((stray_row + 1) * ROW_CYCLES);
     if (irq_n != 1'b0)

@@ -40,6 +40,8 @@ eco-3      route-9, ECO        6_final       +0.56 flow       0.000     n/a     
 rel-1a     clean, 299e112      5_1_grt       n/a              n/a       n/a     635       n/a  stopped at global routing
 signoff-6  clean, 18390c9      both levels   +0.262 / +3.319  0.000     +0.032  0         0    48.4%, chip DRC: M5.k (62.5%)
 release-1  clean, 46e8270      both levels   +0.235 / +3.395  0.000     +0.031  0         0    48.4%, one antenna net; chip density passes
+antenna-1  release-1 route   5_2_route     n/a              n/a       n/a     n/a       0    19 decaps cleared, 0 antenna nets
+signoff-7  clean, 81e21b1      both levels   +0.492 / +3.384  0.000     +0.034  0         0    48.4%, core SIGNOFF PASS; chip open on mutants
 =========  ==================  ============  ===============  ========  ======  ========  ===  ===========================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -87,11 +89,13 @@ eco-2         the routed ECO stage made general, and why eco-1 stopped (DRT-1010
 route-9       decaps and metal fill in the partition, the top's Activ and GatPoly fill, and a clean build that overflowed (rel-1a)
 eco-3         the routed ECO stage on the filled partition
 signoff-6     clean sign-off run at 18390c9, failed on the die's Metal5 density
-release-1     release 1.0: clean sign-off run of both levels, the own checks and the hand-off
+release-1     release 1.0: the first attempt (one antenna net) and the release run
+antenna-1     the antenna net of release-1 and the decaps that kept its diode away
+signoff-7     clean sign-off run at 81e21b1, the partition signed off
 ============  ===============================================================================
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``
-writes it (``signoff-2``, then ``release-1``), and the ``record`` check of each later run compares its
+writes it (``signoff-2``, ``release-1``, then ``signoff-7``), and the ``record`` check of each later run compares its
 figures with it. For the ``eco`` and ``route-9`` rows the slack is the flow's own report; ``chip-3`` was
-judged by sign-off's DRC alone, and ``signoff-6`` and ``release-1`` give sign-off's figures of the partition
+judged by sign-off's DRC alone, and ``signoff-6``, ``release-1`` and ``signoff-7`` give sign-off's figures of the partition
 (setup func/shift, hold at the fast corner).

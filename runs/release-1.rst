@@ -1,15 +1,18 @@
-release-1: the release 1.0 run
+release-1: the release 1.0 runs
 ===============================
+
+First attempt
+-------------
 
 ``make signoff KX_RUN=release-1 SIGNOFF_ARGS=--record`` ran once on a clean checkout of 46e8270 with an empty
 build folder, from 22:59 to 00:24 (85 minutes, 8 threads): the partition flow from the RTL to GDS, its
 views, both sign-off runs, the top's layout, seal ring and fill, the project's own checks, the hand-off
 views (build/views), the pad list and the board timing sheet. ``--record`` wrote runs/signoff.csv from this
-run. Two earlier clean runs led to it: the first stopped at global routing (``rel-1a``, runs/route-9.rst),
+run, and later runs have renewed it. Two earlier clean runs led to it: the first stopped at global routing (``rel-1a``, runs/route-9.rst),
 and ``signoff-6`` failed on the die's Metal5 density (runs/signoff-6.rst).
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -30,10 +33,10 @@ partition's FAIL, and the chip's mutant draw (25 of 30, bar 26) stands open as l
 passed at both levels, DRC and LVS included (partition DRC 1,070 s, chip DRC 1,116 s).
 
 The routed repair now repeats antenna repair and routing until the check is clean, and stops the flow with
-an error if four rounds don't make it so (a998438). A run of the partition's detailed routing with the fix, from this run's global route (``make resume FROM=route`` on a copy of its build), found 3 antenna nets after the routed repair, then 1 after the first repair round and 1 again after the second, and had not ended its third round when the session ended. The fix is therefore not yet shown to converge, and the next clean run must show it.
+an error if four rounds don't make it so (a998438). A run of the partition's detailed routing with the fix, from this run's global route (``make resume FROM=route`` on a copy of its build), found 3 antenna nets after the routed repair, then 1 after the first repair round and 1 again after the second, and had not ended its third round when the session ended. The fix was therefore not yet shown to converge. The cause was found on this run's routed partition (runs/antenna-1.rst): the diode could not stand beside the gate, since decaps filled the rows around it. The routed repair now clears those decaps first, and ``signoff-7`` (runs/signoff-7.rst) repaired its one antenna net in one round.
 
 Figures
--------
+~~~~~~~
 
 =====================================  ==========================  ==========================
 figure                                 ``kx_core``                 ``kx_chip``
@@ -51,7 +54,7 @@ coverage, lines / branches             99.76% / 98.95%             99.76% / 98.9
 
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every one of the project's own checks passed on this run: ``make scan-sim`` (31 chains, 2,890 flops, 270
 bits each), ``make reset-sim``, ``make latency-note`` (7 cycles for every bank pair, worst hop +0.964 ns),
@@ -64,7 +67,7 @@ allowed). The sheet names the commit as 46e8270 "with uncommitted changes", sinc
 had rewritten runs/signoff.csv by then.
 
 Sustained workload
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The bench's workload run makes one connection request per port (eight connects, all scanned from one slot,
 two of them through plane 1), then checks every byte of all 270 columns of all eight ports through the first
@@ -75,7 +78,7 @@ egress frame pulse two rows plus 11 line clocks after the ingress pulse, and 1.4
 request.
 
 Density
--------
+~~~~~~~
 
 The die's density from the kit's rules, before the density work (``signoff-5``), at ``signoff-6`` and here.
 Every 800 um window passes on every layer in this run.
@@ -95,9 +98,9 @@ Metal5     49.79%         62.54%         50.04%         35% to 60%
 runs/kx_core_route.png and runs/kx_chip_route.png show this run's partition and chip.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The ``eco`` variant of the partition (runs/eco-3.rst) is not part of this run. The layout is not the one
 of ``signoff-6``: with the same RTL and flow up to the fill, its tree and routing came out differently
 (84,857 decaps against 84,815, setup +0.235 ns against +0.262 ns), so a clean build does not repeat exactly. The I/O supply current was
-not analysed. The partition's netlist view keeps its fill_4 and fill_8 cells beside the decaps.
+not analysed. The partition's netlist view kept its fill_4 and fill_8 cells beside the decaps (since 81e21b1 it leaves out every cell without a signal pin).

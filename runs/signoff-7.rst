@@ -20,7 +20,7 @@ Verdicts
   PASS  levels       1 of 1 items passed, 0 s
   SIGNOFF OPEN kx_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
 
-The chip is open on its mutant draw alone, the item listed in signoff/pending. Every one of the project's
+The chip is open on its mutant draw alone, the item listed in signoff/pending. ``signoff run signoff/kx_core.toml --release`` on this run's partition afterwards (4 threads, 19 minutes) gave ``SIGNOFF PASS kx_core: 30 passed``, its ``record`` check against the runs/signoff.csv that this run wrote included. Every one of the project's
 own checks passed: ``make scan-sim`` (31 chains, 2,890 flops, 270 bits each), ``make reset-sim``,
 ``make latency-note`` (7 cycles for every bank pair, worst hop +0.988 ns), ``make chip-layers`` (77 routed
 signal nets, none above Metal5), ``make check-floorplan``, ``make flat-timing`` (both modes at every corner,

@@ -821,8 +821,12 @@ module kx_chip_tb;
   always @(negedge rst_n)
     irq_reset();
 
-  always @(posedge spi_cs_n)
+  longint miso_high_cycles = 0;
+
+  always @(posedge spi_cs_n) begin
     select_high_from = $realtime;
+    miso_high_cycles = 0;
+  end
 
   function automatic string probe_word(bit condition, string yes, string no);
     return condition ? yes : no;
@@ -880,17 +884,24 @@ module kx_chip_tb;
       end
     end
 
-    // The interface gives no disable time, so the pad must be off at every sample after spi_cs_n rises
+    // The interface gives no disable time, so the pad must be off at every sample after spi_cs_n rises.
+    // Each probe toggles the pin, and the workload run's activity gives the chip's power, so the pin is
+    // probed in the first cycles after spi_cs_n rises and then once every 512 cycles.
     if (spi_cs_n === 1'b1 && $realtime > select_high_from) begin
       floating = spi_miso === 1'bz;
-      miso_probe_on = 1'b1;
-      miso_probe_level = 1'b1;
-      #0.001;
-      follows_up = spi_miso === 1'b1;
-      miso_probe_level = 1'b0;
-      #0.001;
-      follows_down = spi_miso === 1'b0;
-      miso_probe_on = 1'b0;
+      follows_up = 1'b1;
+      follows_down = 1'b1;
+      if (miso_high_cycles < 4 || miso_high_cycles % 512 == 0) begin
+        miso_probe_on = 1'b1;
+        miso_probe_level = 1'b1;
+        #0.001;
+        follows_up = spi_miso === 1'b1;
+        miso_probe_level = 1'b0;
+        #0.001;
+        follows_down = spi_miso === 1'b0;
+        miso_probe_on = 1'b0;
+      end
+      miso_high_cycles++;
       if (spi_cs_n === 1'b1) begin
         miso_cycles++;
         if (!floating || !follows_up || !follows_down) begin

@@ -8,9 +8,9 @@ The routed chip of run `signoff-7`: pads and partition in grey, bond pads, core 
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that adds this section. `kx_core` is signed off: `make signoff KX_RUN=signoff-7` on a clean checkout of 81e21b1 with an empty build folder gave SIGNOFF PASS at the partition (runs/signoff-7.rst), and every figure below comes from that run. `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed in that run, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
+Release 1.0 is declared at the commit that makes the chip bench probe `spi_miso` only at intervals. `kx_core` is signed off: `make signoff KX_RUN=signoff-7` on a clean checkout of 81e21b1 with an empty build folder gave SIGNOFF PASS at the partition (runs/signoff-7.rst), and every figure below comes from that run. `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed in that run, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
 
-The commits after 81e21b1 change the chip bench (checks of `irq_n` and `spi_miso` in every cycle) and documents, not the design or the flow. The release run, `make signoff` on a clean checkout of the release commit, is recorded in runs/release-1.rst, which also keeps the first attempt (`release-1`, one antenna net over its limit, runs/antenna-1.rst).
+The commits after 81e21b1 change the chip bench (checks of `irq_n` and `spi_miso` in every cycle) and documents, not the design or the flow. A first release run at a1d5ed1 (`release-1.0`) passed as signoff-7 did, but its chip power read 58.05 mW, since the bench's weak probe of the undriven `spi_miso` toggled the pad in every cycle of the workload run (5.42 mW of pad power against 0.47 mW in signoff-7). The bench now probes the pin in the first four cycles after `spi_cs_n` rises and every 512 cycles after that. The release run, `make signoff` on a clean checkout of the release commit, is recorded in runs/release-1.rst, which also keeps the attempts before it (runs/antenna-1.rst for the antenna net of `release-1`).
 
 ## Targets and measured results
 

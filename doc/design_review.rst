@@ -46,7 +46,7 @@ The architecture was reviewed before design work, from the requirements and the 
      - Reset flops inside scan chains: shifting a 1 into the soft-reset bit or a reset synchronizer clears the other chains during shift, so the scan output does not match.
      - medium
      - Under ``test_mode`` every asynchronous reset pin is driven from ``rst_n`` directly, and ``rst_n`` is held high in shift.
-     - ``test=test_mode``: soft resets have no effect under ``test_mode``, and act once it falls. ``make scan-sim`` on the routed netlists of ``signoff-6`` (commit 18390c9) and ``release-1`` (46e8270) shifts 0011 and random patterns through all 31 chains (2,890 flops) with ``rst_n`` high and passes.
+     - ``test=test_mode``: soft resets have no effect under ``test_mode``, and act once it falls. ``make scan-sim`` on the routed netlists of ``signoff-7`` (commit 81e21b1) and of the release run ``release-1.0`` (7a5537d) shifts 0011 and random patterns through all 31 chains (2,890 flops) with ``rst_n`` high and passes.
    * - R8
      - The output plane selects had no path to the fabric: only the 60 switch states were sent, but the select at T+5 needs the eight 2-bit selects of all four slices.
      - low

@@ -102,25 +102,25 @@ flow (``USE_FILL``, flow/kx_core/fill.json), with bars of 5 x 2 um down to 1 x 1
 own Metal5 fill under it, the die held 62.5% Metal5, over the global maximum of 60%
 (runs/signoff-6.rst).
 
-The measured densities of the die, from the kit's density rules in sign-off. In ``release-1`` every
+The measured densities of the die, from the kit's density rules in sign-off. In the release run every
 800 um window passes on every layer as well.
 
-=========  =============  =============  =============  ==============
-layer      ``signoff-5``  ``signoff-6``  ``release-1``  rule
-=========  =============  =============  =============  ==============
-Activ      28.79%         41.00%         41.00%         35% to 55%
-GatPoly    9.38%          17.63%         17.63%         at least 15%
-Metal1     40.87%         48.12%         48.14%         35% to 60%
-Metal2     38.12%         45.09%         45.07%         35% to 60%
-Metal3     47.05%         54.89%         54.91%         35% to 60%
-Metal4     48.47%         56.44%         56.47%         35% to 60%
-Metal5     49.79%         62.54%         50.04%         35% to 60%
-=========  =============  =============  =============  ==============
+=========  =============  =============  ===============  ==============
+layer      ``signoff-5``  ``signoff-6``  ``release-1.0``  rule
+=========  =============  =============  ===============  ==============
+Activ      28.79%         41.00%         41.00%           35% to 55%
+GatPoly    9.38%          17.63%         17.62%           at least 15%
+Metal1     40.87%         48.12%         48.12%           35% to 60%
+Metal2     38.12%         45.09%         45.09%           35% to 60%
+Metal3     47.05%         54.89%         54.89%           35% to 60%
+Metal4     48.47%         56.44%         56.44%           35% to 60%
+Metal5     49.79%         62.54%         50.11%           35% to 60%
+=========  =============  =============  ===============  ==============
 
 Connection-to-write latency
 ---------------------------
 
-The latency and the hop slack below were measured on the routed partition of ``release-1``
+The latency and the hop slack below were measured on the routed partition of the release run ``release-1.0``
 (runs/release-1.rst, ``PATH_UNITS`` = 2) with ``make latency-note`` at the slow corner (slow_1p08V_125C),
 with extracted parasitics and propagated clocks. The method and the failing inputs are in runs/checks-3.rst.
 Every bank pair writes port 2k at T+6 and port 2k+1 at T+7, which is 7 cycles after the connection read and
@@ -129,13 +129,13 @@ the same for all four pairs. Each column gives the worst setup slack in ns of th
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
 pair  latency  T+1    T+2    T+3    T+4    T+5    T+6    T+7    worst
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
-0     7        1.042  2.404  1.330  1.330  2.612  5.906  6.544  1.042
-1     7        1.016  2.626  1.348  1.348  3.152  6.320  6.488  1.016
-2     7        0.964  2.438  1.337  1.337  3.655  5.747  6.253  0.964
-3     7        1.147  1.998  1.327  1.327  2.842  6.434  6.434  1.147
+0     7        0.978  2.309  1.327  1.327  2.322  5.932  6.545  0.978
+1     7        1.093  2.265  1.346  1.346  3.112  6.291  6.406  1.093
+2     7        1.000  2.483  1.337  1.337  3.622  5.810  6.219  1.000
+3     7        1.170  1.829  1.325  1.325  2.753  6.445  6.445  1.170
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
 
 The worst hop of every pair is the read of a connection bank into its pin register, at about 1 ns, as the
 SRAM access leaves. The ingress bank reads (T+3 and T+4) come next at 1.3 ns. Of the three hops that cross
-the core, the word's parity check into the fabric's slot-valid register is the tightest (T+2, 2.0 ns for
-pair 3), and the fabric-to-egress hop (T+6) keeps more than 5.7 ns.
+the core, the word's parity check into the fabric's slot-valid register is the tightest (T+2, 1.8 ns for
+pair 3), and the fabric-to-egress hop (T+6) keeps more than 5.8 ns.

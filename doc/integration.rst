@@ -1,9 +1,9 @@
 Kaolinite-DXC integration notes
 ===============================
 
-The chip ``kx_chip`` is a ring of 96 pads around one instance (``u_core``) of the hardened partition ``kx_core``, which holds all logic and the 12 SRAMs. The top has no standard cells and no registers of its own. It joins the pads to the partition's pins on Metal2 to Metal5, feeds the partition's supply pins from a core ring and TopMetal2 straps, and adds the seal ring and fill. ``kx_core`` passed its sign-off in run ``signoff-6`` (SIGNOFF PASS, 29 checks pass), and missed one antenna net in the release run ``release-1`` (runs/release-1.rst). ``kx_chip`` is not signed off: its mutant draw stays open at 25 of 30 caught (83%, against 85%), as the README lists.
+The chip ``kx_chip`` is a ring of 96 pads around one instance (``u_core``) of the hardened partition ``kx_core``, which holds all logic and the 12 SRAMs. The top has no standard cells and no registers of its own. It joins the pads to the partition's pins on Metal2 to Metal5, feeds the partition's supply pins from a core ring and TopMetal2 straps, and adds the seal ring and fill. ``kx_core`` is signed off: the release run ``release-1.0`` gave SIGNOFF PASS at the partition, with 29 checks passed. ``kx_chip`` is not signed off, because its mutant draw stays open at 25 of 30 caught where the bar is 26, as the README lists.
 
-``signoff-6`` is ``make signoff`` on a clean checkout of commit 18390c9 (runs/signoff-6.rst), and every figure below that names it comes from that run. The release run ``release-1`` at 46e8270 built the same design again, and its figures are in runs/release-1.rst. The other runs named below are recorded under runs/.
+``release-1.0`` is ``make signoff`` on a clean checkout of commit 7a5537d (runs/release-1.rst), and every figure below comes from that run.
 
 Integrating the partition
 -------------------------
@@ -11,7 +11,7 @@ Integrating the partition
 Views
 ~~~~~
 
-``make core-views`` writes the views of the routed partition from its database (``6_final.odb``) into ``build/flow/results/ihp-sg13g2/kx_core/base/views/``, and ``make chip`` reads them from there together with the partition's GDS beside the database. In ``signoff-6`` the top and both sign-off runs used the views that the same run wrote.
+``make core-views`` writes the views of the routed partition from its database (``6_final.odb``) into ``build/flow/results/ihp-sg13g2/kx_core/base/views/``, and ``make chip`` reads them from there together with the partition's GDS beside the database. In ``release-1.0`` the top and both sign-off runs used the views that the same run wrote.
 
 ``make views`` collects the hand-off views of both levels in ``build/views``. It copies the partition's views, the partition's GDS and the chip's GDS as they were written, adds the chip's netlist, SPEF and die abstract from ``make chip-views``, and writes the constraints of each mode of both levels as plain SDC, with the reference register of every port budget resolved at the slow corner. It rebuilds no layout, and it fails if any file is missing. The README lists every file in its section Hand-off. The partition's views are these:
 
@@ -19,31 +19,30 @@ Views
 view           file in the flow's results       file in ``build/views``    content
 =============  ===============================  =========================  ====================================================================
 layout         ``6_final.gds``                  ``kx_core.gds``            the routed partition with the SRAMs' layout merged, decap cells in
-                                                                           its free rows (84,815 in ``signoff-6``, placed before detailed
-                                                                           routing) and its own metal fill on Metal1 to Metal5, but no Activ
+                                                                           its free rows (84,778 in ``release-1.0``, placed before detailed
+                                                                           routing) and its own metal fill on Metal1 to Metal4, but no Activ
                                                                            or GatPoly fill, which the chip's GDS adds only in the top's free
                                                                            area
 abstract       ``views/kx_core.lef``            ``kx_core.lef``            outline of 910 x 3,234 um, pins, obstructions and antenna areas
-netlist        ``views/kx_core.v``              ``kx_core.v``              the routed netlist with the decap cells, without the sg13g2_fill_1
-                                                                           and sg13g2_fill_2 cells (the sg13g2_fill_4 and sg13g2_fill_8 cells
-                                                                           stay in)
+netlist        ``views/kx_core.v``              ``kx_core.v``              the routed netlist without the decap and fill cells, which have no
+                                                                           signal pin
 timing         ``views/kx_core_CORNER.lib``     ``kx_core_CORNER.lib``     the func mode at one corner, with the clock tree's insertion delay
 parasitics     ``views/kx_core_CORNER.spef``    ``kx_core_CORNER.spef``    extracted with the kit's rules, capacitance scaled for the corner
 constraints    ``constraints/kx_core_*.sdc``    ``kx_core_MODE.sdc``       ``kx_core_func.sdc`` and ``kx_core_shift.sdc``, one per mode
 =============  ===============================  =========================  ====================================================================
 
-The chip's GDS (``kx_chip.gds``) adds the seal ring, the kit's metal fill on Metal1 to TopMetal2, and the kit's Activ and GatPoly fill, which stays clear of the partition and every pad cell (47,338 shapes of each in ``signoff-6``).
+The chip's GDS (``kx_chip.gds``) adds the seal ring, the kit's metal fill on Metal1 to TopMetal2, and the kit's Activ and GatPoly fill, which stays clear of the partition and every pad cell (47,338 shapes of each in ``release-1.0``).
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Both mode files set the mode and read ``constraints/kx_core.sdc``, which holds the clocks, the port budgets and every timing exception with its reason.
 
 Note the following when you use or rebuild the views:
 
 - Each Liberty view is written in its own OpenROAD session (scripts/core_views.tcl). With several corners loaded, ``write_timing_model`` gives every view the slow corner's clock-to-output, so keep to one corner a session.
-- The Liberty views model the func mode only. The top times the shift mode through the same views. ``make flat-timing`` times both modes flat over both levels' netlists and SPEF instead. In ``signoff-6`` it gives setup slack of +0.262 ns in func and +2.653 ns in shift at the slow corner, and hold slack of at least +0.032 ns (fast corner).
+- The Liberty views model the func mode only. The top times the shift mode through the same views. ``make flat-timing`` times both modes flat over both levels' netlists and SPEF instead. In ``release-1.0`` it gives setup slack of +0.262 ns in func and +2.653 ns in shift at the slow corner, and hold slack of at least +0.032 ns (fast corner).
 - The views are written without the driving cell that the partition's constraints put on every input, because the model would count it into every arc. The top times its pads itself.
 - The kit's extraction rules are nominal only, so the SPEF capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast corner.
 - The SRAMs have no -40 C timing view. Their -55 C view stands in at the fast corner.
-- ``write_abstract_lef`` leaves antenna areas out. scripts/core_abstract.tcl adds the gate area behind every input pin (ANTENNAGATEAREA, OXIDE1) and the diffusion area behind every output pin (ANTENNADIFFAREA) from the cells' LEF, since the top's antenna check has nothing to check without them. In the abstract of ``signoff-6`` the largest are 1.4508 um2 of gate on each clock pin and 2.8272 um2 of diffusion on ``spi_miso``.
+- ``write_abstract_lef`` leaves antenna areas out. scripts/core_abstract.tcl adds the gate area behind every input pin (ANTENNAGATEAREA, OXIDE1) and the diffusion area behind every output pin (ANTENNADIFFAREA) from the cells' LEF, since the top's antenna check has nothing to check without them. In the abstract of ``release-1.0`` the largest are 1.4508 um2 of gate on each clock pin and 2.8272 um2 of diffusion on ``spi_miso``.
 - The abstract obstructs the whole outline on Metal1 to TopMetal1. Signals therefore reach the pins at the partition's edges and never cross it, and TopMetal2 over the partition carries the top's supply straps.
 
 Pins
@@ -73,7 +72,7 @@ Each budget counts from the port's clock at the register nearest the mean clock 
 Supplies and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition has one supply pair, VDD and VSS. Its supply pins are 15 TopMetal1 straps of each net, 4 um wide, which run the full height of the partition at a 60 um pitch. In the abstract of ``signoff-6`` the VSS straps start at x = 28.08 um and the VDD straps at x = 36.08 um from the west edge. Inside the partition they join Metal5 straps and the Metal1 rails of every row, and Metal5 stripes over each SRAM join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!). Nothing else of the partition needs a supply connection.
+The partition has one supply pair, VDD and VSS. Its supply pins are 15 TopMetal1 straps of each net, 4 um wide, which run the full height of the partition at a 60 um pitch. In the abstract of ``release-1.0`` the VSS straps start at x = 28.08 um and the VDD straps at x = 36.08 um from the west edge. Inside the partition they join Metal5 straps and the Metal1 rails of every row, and Metal5 stripes over each SRAM join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!). Nothing else of the partition needs a supply connection.
 
 At the top an 8 um core ring stands in the 30 um gap between the pads and the partition. Its north and south sides are TopMetal2 and its east and west sides TopMetal1, since each side is drawn in its layer's preferred direction, and the 12 core supply pads feed it. TopMetal2 straps 10 um wide, VDD and VSS 5 um apart with one pair every 100 um, run east to west across the partition from ring side to ring side. A TopVia2 joins each strap to every TopMetal1 pin of its net that it crosses (flow/kx_chip/pdn.tcl). The I/O supply (IOVDD and IOVSS) stays in the pad ring.
 
@@ -82,18 +81,18 @@ The specification allows a static IR drop of 3% per rail. Since the drops of the
 =========  =======  ===================  ===================  ================================
 level      limit    VDD                  VSS                  run, power
 =========  =======  ===================  ===================  ================================
-kx_core    2.0%     0.0829% (0.995 mV)   0.0415% (0.498 mV)   ``signoff-6``, 52.16 mW
-kx_chip    1.0%     0.393% (4.72 mV)     0.281% (3.37 mV)     ``signoff-6``, 52.63 mW
+kx_core    2.0%     0.0829% (0.995 mV)   0.0415% (0.498 mV)   ``release-1.0``, 52.16 mW
+kx_chip    1.0%     0.393% (4.72 mV)     0.281% (3.37 mV)     ``release-1.0``, 52.65 mW
 =========  =======  ===================  ===================  ================================
 
-The power is that of the workload bench run at the typical corner, so the drops rest on typical-corner current. Added up, VDD drops 0.476% and VSS 0.322%. ``make em-check`` on the sign-off outputs of ``signoff-6`` found the worst segment of the partition at 23.5% of its DC limit (a Metal1 rail) and that of the chip at 31.6% (a TopVia2 cut into a strap).
+The power is that of the workload bench run at the typical corner, so the drops rest on typical-corner current. Added up, VDD drops 0.476% and VSS 0.322%. ``make em-check`` on the sign-off outputs of ``release-1.0`` found the worst segment of the partition at 23.5% of its DC limit (a Metal1 rail) and that of the chip at 31.6% (a TopVia2 cut into a strap).
 
 Clocks
 ~~~~~~
 
 Each clock has its own tree inside the partition. The only clock gates are the four bank-pair gates (``u_pair_gate_k``), which are open in test mode. The three clocks are unrelated, and every crossing between them lies inside the partition, so the top has no crossing of its own except the reset's entry.
 
-The Liberty views carry the insertion delay from each clock pin to its registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top's timing already includes it, so add no latency for the partition. The figures below are those arcs for the rising edge, from the views that ``make core-views`` wrote in ``signoff-6``. They were taken for an ideal edge at the pin.
+The Liberty views carry the insertion delay from each clock pin to its registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top's timing already includes it, so add no latency for the partition. The figures below are those arcs for the rising edge, from the views that ``make core-views`` wrote in ``release-1.0``. They were taken for an ideal edge at the pin.
 
 ============  ======================  ================  ================  ================
 clock         pin (partition edge)    slow (ns)         typical (ns)      fast (ns)
@@ -103,12 +102,12 @@ clock         pin (partition edge)    slow (ns)         typical (ns)      fast (
 ``spi_sclk``  south, x = 61.92 um     0.597 to 0.686    0.396 to 0.471    0.281 to 0.341
 ============  ======================  ================  ================  ================
 
-The pin positions are those of the abstract of ``signoff-6``. The ``spi_sclk`` range includes the registers on its falling edge. The spread of ``clk`` at the slow corner (0.40 ns) matches the clock skew of 0.40 ns that the partition's clock check reports in ``signoff-6``. The port budgets assume a mean arrival at the port registers between 0 and 2.5 ns, and the sign-off's clock check in ``signoff-6`` measured 0.60 to 1.36 ns for ``line_clk`` and 0.35 to 0.82 ns for ``spi_sclk`` over the three corners, with a sg13g2_buf_4 driving the pin.
+The pin positions are those of the abstract of ``release-1.0``. The ``spi_sclk`` range includes the registers on its falling edge. The spread of ``clk`` at the slow corner (0.40 ns) matches the clock skew of 0.40 ns that the partition's clock check reports in ``release-1.0``. The port budgets assume a mean arrival at the port registers between 0 and 2.5 ns, and the sign-off's clock check in ``release-1.0`` measured 0.60 to 1.36 ns for ``line_clk`` and 0.35 to 0.82 ns for ``spi_sclk`` over the three corners, with a sg13g2_buf_4 driving the pin.
 
 Scan chains
 ~~~~~~~~~~~
 
-The partition has 31 scan chains. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 30) while ``test_mode`` is 1, and ``scan_en`` at 1 selects the shift path of every scan flop. ``in_data[31]`` feeds no chain, and ``out_data[31]`` drives 0 in test mode. Each chain stays in one clock domain. ``make scan-sim`` traced the chains of the routed netlist of ``signoff-6`` and flushed 0011 and random patterns through all of them. The lengths below are those it found.
+The partition has 31 scan chains. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 30) while ``test_mode`` is 1, and ``scan_en`` at 1 selects the shift path of every scan flop. ``in_data[31]`` feeds no chain, and ``out_data[31]`` drives 0 in test mode. Each chain stays in one clock domain. ``make scan-sim`` traced the chains of the routed netlist of ``release-1.0`` and flushed 0011 and random patterns through all of them. The lengths below are those it found.
 
 =========================================================  ============  ============
 chains                                                     clock         flops each
@@ -146,7 +145,7 @@ The pads are listed in the pad list, and the timing at every pin is given in the
 Supplies and power-up
 ~~~~~~~~~~~~~~~~~~~~~
 
-The chip has two supplies. The core supply (VDD and VSS) enters through 12 pads on the west, north and south edges, and the I/O supply (IOVDD and IOVSS) through 8 pads on the east edge, one pair after each group of eight line outputs. Sign-off covers the core at 1.08 to 1.32 V and the I/O cells at 3.0 to 3.6 V. The chip draws 52.63 mW from the core supply in the workload bench run at the typical corner (``signoff-6``). The current of the I/O supply, which the 32 line outputs into 10 pF set, was not analysed.
+The chip has two supplies. The core supply (VDD and VSS) enters through 12 pads on the west, north and south edges, and the I/O supply (IOVDD and IOVSS) through 8 pads on the east edge, one pair after each group of eight line outputs. Sign-off covers the core at 1.08 to 1.32 V and the I/O cells at 3.0 to 3.6 V. The chip draws 52.65 mW from the core supply in the workload bench run at the typical corner (``release-1.0``). The current of the I/O supply, which the 32 line outputs into 10 pF set, was not analysed.
 
 The design states no order for bringing up the two supplies, and none was analysed. Hold ``rst_n`` low until both supplies are within range and ``clk`` and ``line_clk`` are running.
 
@@ -159,10 +158,10 @@ After ``rst_n`` rises, each clock domain leaves reset on the second rising edge 
 
 1. Start SPI transfers at once if you like. A transfer whose ``spi_cs_n`` falls in the first SPI period after ``rst_n`` rises is taken, so you can set IRQ_EN while the core initializes.
 2. Read STATUS until INIT is 0. The core first clears the connection banks (1,512 cycles), waits 8 cycles and fills the egress banks (1,512 cycles), then takes the next frame flag from the ingress stream and aligns its row timing to it. INIT therefore falls within 3,032 cycles (26.0 us) plus one frame (125.0 us), about 151 us after ``rst_n`` rises. This bound is derived from the specification and was not measured. ``in_fp`` must be present, or INIT stays 1 and every request is refused.
-3. Write the connections one request at a time, and wait for DONE before the next, since a request written while another runs is refused. With two path-test units a connect takes 1.411 rows (19.6 us) in the workload bench run (``signoff-6``).
+3. Write the connections one request at a time, and wait for DONE before the next, since a request written while another runs is refused. With two path-test units a connect takes 1.411 rows (19.6 us) in the workload bench run (``release-1.0``).
 4. Enable the ports in PORT_EN. A connection carries real bytes from the third egress row that starts after both of its ports are enabled, and 0xFF before.
 
-The transmitter drives all ones until the core has aligned and handed it two entries. From then on ``out_fp`` trails ``in_fp`` by two rows plus 11 line clocks in the workload bench run (``signoff-6``), against a limit of 24. The soft resets (CTRL.LINE_RESET and CTRL.CORE_RESET) and what each leaves behind are described in the interface description, section Resets.
+The transmitter drives all ones until the core has aligned and handed it two entries. From then on ``out_fp`` trails ``in_fp`` by two rows plus 11 line clocks in the workload bench run (``release-1.0``), against a limit of 24. The soft resets (CTRL.LINE_RESET and CTRL.CORE_RESET) and what each leaves behind are described in the interface description, section Resets.
 
 Clocks
 ~~~~~~
@@ -175,14 +174,14 @@ clock           frequency     period              source
 ``spi_sclk``    up to 5 MHz   200 ns or longer    the host, asynchronous to both, low while idle
 ==============  ============  ==================  ======================================================
 
-Derive ``clk`` and ``line_clk`` from one reference. Their phase is free, because every crossing between them passes a FIFO or a synchronizer. The 12 bench runs each use a line clock phase of their own, from 0 to 25.0 ns against ``clk``, and all pass in both sign-off runs of ``signoff-6``. The line FIFOs take up a short slip between the two clocks. The clock_stop bench run stops ``clk`` for 6 periods and later ``line_clk`` for 2 periods in the same row and loses no byte. A longer slip overflows one FIFO and drains the other, after which a line soft reset relocks the stream.
+Derive ``clk`` and ``line_clk`` from one reference. Their phase is free, because every crossing between them passes a FIFO or a synchronizer. The 12 bench runs each use a line clock phase of their own, from 0 to 25.0 ns against ``clk``, and all pass in both sign-off runs of ``release-1.0``. The line FIFOs take up a short slip between the two clocks. The clock_stop bench run stops ``clk`` for 6 periods and later ``line_clk`` for 2 periods in the same row and loses no byte. A longer slip overflows one FIFO and drains the other, after which a line soft reset relocks the stream.
 
 Host interface and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The host interface is an SPI slave in mode 0 at up to 5 MHz. A write takes 40 SPI clocks and a read 48 (command byte, 8 turnaround bits, 32 data bits). ``spi_miso`` is a tri-state pad driven only while ``spi_cs_n`` is low, so it can share the host's data line with other devices.
 
-``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN. IRQ_EN is 0 after reset, so ``irq_n`` stays high until you enable a bit, and you clear a bit by writing 1 to it in STATUS. The pad is a 16 mA push-pull output, not an open drain, so do not wire it together with other interrupt sources. It settles within 8.5 ns of the ``clk`` edge into 5 pF, which is met in the chip's sign-off timing and in the flat timing of ``signoff-6``. Sample it as a level.
+``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN. IRQ_EN is 0 after reset, so ``irq_n`` stays high until you enable a bit, and you clear a bit by writing 1 to it in STATUS. The pad is a 16 mA push-pull output, not an open drain, so do not wire it together with other interrupt sources. It settles within 8.5 ns of the ``clk`` edge into 5 pF, which is met in the chip's sign-off timing and in the flat timing of ``release-1.0``. Sample it as a level.
 
 Scan test
 ~~~~~~~~~

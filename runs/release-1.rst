@@ -1,6 +1,129 @@
 release-1: the release 1.0 runs
 ===============================
 
+Release run
+-----------
+
+``make signoff KX_RUN=release-1.0 SIGNOFF_ARGS=--record NUM_CORES=8`` ran once on a clean checkout of
+7a5537d, the release commit, with an empty build folder, from 04:20 to 05:40 (79 minutes): the partition
+flow from the RTL to GDS, its views, both sign-off runs, the top's layout, seal ring and fill, the project's
+own checks, the hand-off views (build/views), the pad list and the board timing sheet. ``--record`` wrote
+runs/signoff.csv from this run.
+
+Verdicts
+~~~~~~~~
+
+::
+
+  PASS  antenna      1 of 1 items passed, 40 s
+  SIGNOFF PASS kx_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  PASS  antenna      1 of 1 items passed, 17 s
+  OPEN  mutants      1 of 2 items passed, 440 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 3 set aside)
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN kx_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults,
+        record
+
+``kx_core`` is signed off. ``kx_chip`` is open on its mutant draw alone, the one item in signoff/pending, so
+the chip is not signed off and ``signoff run --release`` cannot pass at the top.
+Every own check passed: ``make scan-sim`` (31 chains, 2,890 flops, 270 bits each), ``make reset-sim``,
+``make latency-note`` (7 cycles for every bank pair, worst hop +0.978 ns), ``make chip-layers`` (77 routed
+signal nets, none above Metal5), ``make check-floorplan``, ``make flat-timing`` (both modes at every corner, no
+failing path) and ``make em-check`` (worst supply segment 31.6% of its limit, largest supply pad
+18.63 mA). ``make views`` wrote the hand-off views, ``make pad-list`` an unchanged doc/pad_list.rst,
+and ``make board-timing`` the board timing sheet with no miss.
+
+Figures
+~~~~~~~
+
+=====================================  ============================  ==========================
+figure                                 ``kx_core``                   ``kx_chip``
+=====================================  ============================  ==========================
+setup, slow corner, func / shift (ns)  +0.262 / +3.319               flat +0.262 / +2.653
+hold, fast corner, func / shift (ns)   +0.032 / +0.032               flat +0.032 / +0.032
+static IR drop                         0.083% (0.99 mV)              0.393% (4.72 mV)
+power, typical corner, workload        52.16 mW                      52.65 mW (0.50 mW in pads)
+placed cells, utilization              24,633 and 84,778 decaps,     die 1,610 x 3,944 um
+                                       48.4%
+wire length                            2.144 m                       2,429 um
+mutants, all / control                 26 of 30 / 18 of 20           25 of 30 / 20 of 20
+coverage, lines / branches             99.76% / 98.95%               99.76% / 98.95%
+=====================================  ============================  ==========================
+
+Against the README
+~~~~~~~~~~~~~~~~~~
+
+The README of the release commit gives the figures of ``signoff-7`` (81e21b1), which ran the same design
+and flow. Every verdict agrees: ``kx_core`` SIGNOFF PASS, ``kx_chip`` open on its mutant draw alone, every own
+check passing, no board timing miss. The figures differ within the spread that a clean build shows from run
+to run (the clock tree step gives different databases from the same placement):
+
+==================================  ==========================  ==========================
+figure                              README (signoff-7)          release run
+==================================  ==========================  ==========================
+kx_core setup, func / shift (ns)    +0.492 / +3.384             +0.262 / +3.319
+kx_core hold, fast corner (ns)      +0.034                      +0.032
+flat setup, shift (ns)              +2.772                      +2.653
+placed cells / decaps               24,623 / 84,852             24,633 / 84,778
+line outputs valid, slow (ns)       8.835                       8.607
+worst hop slack (ns)                +0.988                      +0.978
+IR drop, kx_core / kx_chip          0.081% / 0.393%             0.083% / 0.393%
+power, kx_chip (mW)                 52.66                       52.65
+Activ / GatPoly / Metal5 density    41.00% / 17.63% / 50.05%    41.00% / 17.62% / 50.11%
+==================================  ==========================  ==========================
+
+The README now gives this run's figures.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The bench's workload run makes one connection request per port (eight connects, all scanned from one slot,
+two of them through plane 1), then checks every byte of all 270 columns of all eight ports through the first
+full frame after them and the next row 0, against the reference model. It passed on the RTL in both levels'
+``bench`` checks and on the synthesized and final netlists in both levels' ``gatesim`` checks, from three
+random starts and from all ones. It measures 6.0 core cycles per checked byte per port, the egress frame
+pulse two rows plus 11 line clocks after the ingress pulse, and 1.411 rows for the longest request. The
+bench now also checks ``irq_n`` in every ``clk`` cycle and ``spi_miso`` whenever ``spi_cs_n`` is high.
+
+Density
+~~~~~~~
+
+The die's density from the kit's rules, before the density work (``signoff-5``), at ``signoff-6`` and in this run.
+
+=========  =============  =============  ===============  ==============
+layer      ``signoff-5``  ``signoff-6``  ``release-1.0``  rule
+=========  =============  =============  ===============  ==============
+Activ      28.79%         41.00%         41.00%           35% to 55%
+GatPoly    9.38%          17.63%         17.62%           at least 15%
+Metal1     40.87%         48.12%         48.12%           35% to 60%
+Metal2     38.12%         45.09%         45.09%           35% to 60%
+Metal3     47.05%         54.89%         54.89%           35% to 60%
+Metal4     48.47%         56.44%         56.44%           35% to 60%
+Metal5     49.79%         62.54%         50.11%           35% to 60%
+=========  =============  =============  ===============  ==============
+
+Every 800 um window passes on every layer. runs/kx_core_route.png and runs/kx_chip_route.png show this run's
+partition and chip.
+
+Not checked
+~~~~~~~~~~~
+
+The ``eco`` variant of the partition (runs/eco-3.rst) is not part of this run. The I/O supply current was not
+analysed.
+
+Run at a1d5ed1
+--------------
+
+The same command on a clean checkout of a1d5ed1, from 02:54 to 04:15 (81 minutes), gave the same verdicts:
+``kx_core`` SIGNOFF PASS, ``kx_chip`` open on its mutant draw alone, every own check passing. Its chip power,
+however, read 58.05 mW, of which 5.89 mW was pad power, against 0.47 mW in ``signoff-7``. The bench of that
+commit probed the undriven ``spi_miso`` with a weak 1 and a weak 0 in every ``clk`` cycle while ``spi_cs_n``
+was high, and the workload run's activity, from which sign-off takes the power, carried those toggles into
+the pad's 5 pF load. The bench now probes the pin in the first four cycles after ``spi_cs_n`` rises and every
+512 cycles after that (7a5537d). The power check on that run's layout with the new bench read 52.65 mW at the
+chip (0.50 mW in pads). Its partition gave the same figures as the release run: setup +0.262 ns,
+hold +0.032 ns, 24,633 placed cells and 84,778 decaps.
+
 First attempt
 -------------
 

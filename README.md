@@ -4,41 +4,41 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 <img src="runs/kx_chip_route.png" alt="Routed kx_chip" width="140">
 
-The routed chip of run `signoff-7`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of the same run.
+The routed chip of run `release-1.0`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of the same run.
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that makes the chip bench probe `spi_miso` only at intervals. `kx_core` is signed off: `make signoff KX_RUN=signoff-7` on a clean checkout of 81e21b1 with an empty build folder gave SIGNOFF PASS at the partition (runs/signoff-7.rst), and every figure below comes from that run. `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed in that run, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
+Release 1.0 is commit 7a5537d. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS. `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
 
-The commits after 81e21b1 change the chip bench (checks of `irq_n` and `spi_miso` in every cycle) and documents, not the design or the flow. A first release run at a1d5ed1 (`release-1.0`) passed as signoff-7 did, but its chip power read 58.05 mW, since the bench's weak probe of the undriven `spi_miso` toggled the pad in every cycle of the workload run (5.42 mW of pad power against 0.47 mW in signoff-7). The bench now probes the pin in the first four cycles after `spi_cs_n` rises and every 512 cycles after that. The release run, `make signoff` on a clean checkout of the release commit, is recorded in runs/release-1.rst, which also keeps the attempts before it (runs/antenna-1.rst for the antenna net of `release-1`).
+The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/signoff-7.rst), the same design and flow. The release run agrees with it in every verdict, and its figures differ within the spread that a clean build shows from run to run (runs/release-1.rst compares them). Commits after 7a5537d change only documents and run records.
 
 ## Targets and measured results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | `kx_core` +0.492 ns func, +3.384 ns shift; flat over both levels +0.492 ns func, +2.772 ns shift | `signoff-7` |
-| hold, every corner, 0.05 ns uncertainty | slack >= 0 | `kx_core` +0.034 ns (fast corner); flat +0.034 ns in both modes | `signoff-7` |
-| line inputs | 2 to 13 ns after `line_clk` at the pad | setup margin +10.087 ns, hold margin +2.127 ns at the package pins (doc/board_timing.rst) | `signoff-7` |
-| line outputs | valid within 12 ns into 10 pF | 8.835 ns at the slow corner, at least 2.350 ns at the fast corner | `signoff-7` |
-| SPI | mode 0, 40% of the period in and out | margins of at least +2.665 ns (input hold) and +11.966 ns (setup) | `signoff-7` |
-| throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports, on RTL and on both levels' netlists | `signoff-7` (bench, gatesim) |
-| chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks | `signoff-7` |
-| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | `signoff-7` |
-| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.988 ns at the slow corner (`make latency-note`) | `signoff-7` |
-| size | about 30,000 cells (estimate) | 18,277 synthesized cells; 24,623 placed with tree, repair and scan, and 84,852 decaps | `signoff-7` |
-| starting utilization | 52% | 48.4% routed; the connection banks set the core width (doc/floorplan.rst, outline goal) | `signoff-7` |
-| outline | `kx_core` at most 2,942,940 um2, `kx_chip` at most 6,349,840 um2 | 910 x 3,234 um and 1,610 x 3,944 um, both at the goal | `signoff-7` |
-| die aspect ratio | about 3:1 | 2.45:1; 41 pads fix the long edge and the connection banks the short one | `signoff-7` |
-| pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply) on 100 leads (doc/pad_list.rst), 8 I/O supply pads on the east edge | `signoff-7` |
-| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | no signal wire above Metal5 at either level (`kx_core` limit, `make chip-layers`) | `signoff-7` |
-| scan | chains on the port data pads, at most 32, each in one clock domain; shift at 20 MHz | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist by `make scan-sim` | `signoff-7` |
-| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.081% (0.97 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `signoff-7` |
-| DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut); supply pads up to 18.6 mA, for which the I/O library states no limit | `signoff-7` (`make em-check`) |
-| DRC and LVS | no marker, no waiver | pass at both levels, the kit's density rules included at the top (Activ 41.0%, GatPoly 17.6%, every 800 um window) | `signoff-7` |
-| antennas | the kit's rules | pass at both levels | `signoff-7` |
-| seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's Activ, GatPoly and metal fill in the top's free area (density in doc/floorplan.rst) | `signoff-7` |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `signoff-7` |
-| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `signoff-7` |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | `kx_core` +0.262 ns func, +3.319 ns shift; flat over both levels +0.262 ns func, +2.653 ns shift | `release-1.0` |
+| hold, every corner, 0.05 ns uncertainty | slack >= 0 | `kx_core` +0.032 ns (fast corner); flat +0.032 ns in both modes | `release-1.0` |
+| line inputs | 2 to 13 ns after `line_clk` at the pad | setup margin +10.093 ns, hold margin +2.129 ns at the package pins (doc/board_timing.rst) | `release-1.0` |
+| line outputs | valid within 12 ns into 10 pF | 8.607 ns at the slow corner, at least 2.360 ns at the fast corner | `release-1.0` |
+| SPI | mode 0, 40% of the period in and out | margins of at least +2.695 ns (input hold), +11.887 ns on input setup | `release-1.0` |
+| throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports, on RTL and on both levels' netlists | `release-1.0` (bench, gatesim) |
+| chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks | `release-1.0` |
+| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | `release-1.0` |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.978 ns at the slow corner (doc/floorplan.rst) | `release-1.0` |
+| size | about 30,000 cells (estimate) | 18,277 synthesized cells; 24,633 placed with tree, repair and scan, and 84,778 decaps | `release-1.0` |
+| starting utilization | 52% | 48.4% routed; the connection banks set the core width (doc/floorplan.rst, outline goal) | `release-1.0` |
+| outline | `kx_core` at most 2,942,940 um2, `kx_chip` at most 6,349,840 um2 | 910 x 3,234 um and 1,610 x 3,944 um, both at the goal | `release-1.0` |
+| die aspect ratio | about 3:1 | 2.45:1; 41 pads fix the long edge and the connection banks the short one | `release-1.0` |
+| pads | 96, I/O supply pairs beside the egress outputs | 96 (76 signal, 20 supply) on 100 leads (doc/pad_list.rst), 8 I/O supply pads on the east edge | `release-1.0` |
+| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | no signal wire above Metal5 at either level (`kx_core` limit, `make chip-layers`) | `release-1.0` |
+| scan | chains on the port data pads, at most 32, each in one clock domain; shift at 20 MHz | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist by `make scan-sim` | `release-1.0` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.083% (0.99 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `release-1.0` |
+| DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut); supply pads up to 18.6 mA, for which the I/O library states no limit | `release-1.0` (`make em-check`) |
+| DRC and LVS | no marker, no waiver | pass at both levels, the kit's density rules included at the top (Activ 41.0%, GatPoly 17.6%, every 800 um window) | `release-1.0` |
+| antennas | the kit's rules | pass at both levels | `release-1.0` |
+| seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's Activ, GatPoly and metal fill in the top's free area (density in doc/floorplan.rst) | `release-1.0` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `release-1.0` |
+| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-1.0` |
 
 ## RTL freeze
 
@@ -131,6 +131,6 @@ build/flow/results/ihp-sg13g2/kx_chip/base/kx_chip.gds. The 6_final.gds beside i
 
 - The chip's mutant draw catches 25 of 30 (83%) where the bar is 85%, that is 26. Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The five that survive change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), and an extra read in an ingress bank's write cycle whose data the fabric never samples (26). signoff/pending gives the reason for each. The bench's checks of `irq_n` and `spi_miso` in every cycle, added since, caught none of the five. The partition's draw passes (26 of 30).
 
-The chip bench compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (a register write taking effect, the end of a request, the return of PARITY), which cover 0.2% to 1.1% of a run's cycles. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition.
+The chip bench compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (a register write taking effect, the end of a request, the return of PARITY), which cover 0.2% to 1.1% of a run's cycles. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z in every cycle, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 in the first four cycles after `spi_cs_n` rises and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition.
 
-Noticed and not changed: the `eco` variant of the partition is not signed off (runs/eco-3.rst). A clean build does not repeat exactly at a fixed thread count: the clock tree step gives different databases from the same placement, so decap counts and slack differ from run to run (setup +0.235 ns in `release-1`, +0.492 ns in `signoff-7`, on the same path).
+Noticed and not changed: the `eco` variant of the partition is not signed off (runs/eco-3.rst). A clean build does not always repeat at a fixed thread count. The two release runs at a1d5ed1 and 7a5537d gave the same partition database, while `signoff-7` at 81e21b1, with the same flow files, gave another (setup +0.492 ns against +0.262 ns, on the same path). `release-1` and `signoff-6` differed in the same way. The clock tree step has given different databases from the same placement.

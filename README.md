@@ -8,7 +8,7 @@ The routed chip of run `release-1.0`: pads and partition in grey, bond pads, cor
 
 ## Release 1.0
 
-Release 1.0 is commit 7a5537d. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS. `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
+Release 1.0 is commit 7a5537d. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS, and `signoff run --release` on the release run's partition passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
 
 The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/signoff-7.rst), the same design and flow. The release run agrees with it in every verdict, and its figures differ within the spread that a clean build shows from run to run (runs/release-1.rst compares them). Commits after 7a5537d change only documents and run records.
 

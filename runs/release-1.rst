@@ -26,7 +26,7 @@ Verdicts
 
 ``kx_core`` is signed off. ``kx_chip`` is open on its mutant draw alone, the one item in signoff/pending, so
 the chip is not signed off and ``signoff run --release`` cannot pass at the top.
-``signoff run signoff/kx_core.toml --release`` on this run's partition afterwards (6 threads, 18 minutes) gave
+``signoff run signoff/kx_core.toml --release`` on this run's partition afterwards (6 threads, 13 minutes) gave
 ``SIGNOFF PASS kx_core: 30 passed``, its ``record`` check against the runs/signoff.csv of this run included.
 Every own check passed: ``make scan-sim`` (31 chains, 2,890 flops, 270 bits each), ``make reset-sim``,
 ``make latency-note`` (7 cycles for every bank pair, worst hop +0.978 ns), ``make chip-layers`` (77 routed

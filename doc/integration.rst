@@ -107,19 +107,19 @@ The pin positions are those of the abstract of ``release-1.0``. The ``spi_sclk``
 Scan chains
 ~~~~~~~~~~~
 
-The partition has 31 scan chains. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 30) while ``test_mode`` is 1, and ``scan_en`` at 1 selects the shift path of every scan flop. ``in_data[31]`` feeds no chain, and ``out_data[31]`` drives 0 in test mode. Each chain stays in one clock domain. ``make scan-sim`` traced the chains of the routed netlist of ``release-1.0`` and flushed 0011 and random patterns through all of them. The lengths below are those it found.
+The partition has 31 scan chains. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` (k = 0 to 30) while ``test_mode`` is 1, and ``scan_en`` at 1 selects the shift path of every scan flop. ``in_data[31]`` feeds no chain, and ``out_data[31]`` drives 0 in test mode. Each chain stays in one clock domain. ``make scan-sim`` traced the chains of the routed netlist of ``release-1.0`` and flushed 0011 and random patterns through all of them. The lengths and shift cycles below are those it found. A chain's shift cycles count from applying a bit at ``in_data[k]`` to strobing it at ``out_data[k]``.
 
-=========================================================  ============  ============
-chains                                                     clock         flops each
-=========================================================  ============  ============
-0 to 3, 5 to 10, 12, 14 to 18, 20 to 25, 27 to 29          ``clk``       92
-30                                                         ``clk``       68
-4, 11, 19                                                  ``line_clk``  101
-26                                                         ``line_clk``  100
-13                                                         ``spi_sclk``  119
-=========================================================  ============  ============
+=========================================================  ============  ==========  ============
+chains                                                     clock         flops each  shift cycles
+=========================================================  ============  ==========  ============
+0 to 3, 5 to 10, 12, 14 to 18, 20 to 25, 27 to 29          ``clk``       92          92
+30                                                         ``clk``       68          68
+4, 11, 19                                                  ``line_clk``  101         101
+26                                                         ``line_clk``  100         100
+13                                                         ``spi_sclk``  119         118
+=========================================================  ============  ==========  ============
 
-The 2,890 scan flops are stitched after global placement (flow/lib/scan.tcl). The chains are shared among the clock domains by flop count, cut into bands from south to north and ordered west to east, with the falling-edge flops last. Chain 13 therefore ends on the falling-edge register of ``spi_miso`` and launches its last bit in the middle of the cycle. A delay cell (sg13g2_dlygate4sd3_1) sits in front of the scan input of every chain's first flop, and the last flop of each chain drives the test-mode input of the ``out_data`` multiplexer in ``kx_scan_out``. Under ``test_mode`` every asynchronous reset pin is driven straight from ``rst_n``, which must be held high while shifting.
+The 2,890 scan flops are stitched after global placement (flow/lib/scan.tcl). The chains are shared among the clock domains by flop count, cut into bands from south to north and ordered west to east, with the falling-edge flops last. Chain 13 therefore ends on the falling-edge register of ``spi_miso`` and launches its last bit in the middle of the cycle. That register takes its bit half a cycle after the flop before it, in the same shift cycle, so chain 13 shifts in one cycle fewer than it has flops, and after a load its last two flops hold the same bit. A delay cell (sg13g2_dlygate4sd3_1) sits in front of the scan input of every chain's first flop, and the last flop of each chain drives the test-mode input of the ``out_data`` multiplexer in ``kx_scan_out``. Under ``test_mode`` every asynchronous reset pin is driven straight from ``rst_n``, which must be held high while shifting.
 
 SRAMs
 ~~~~~
@@ -186,6 +186,6 @@ The host interface is an SPI slave in mode 0 at up to 5 MHz. A write takes 40 SP
 Scan test
 ~~~~~~~~~
 
-In operation, hold ``test_mode`` and ``scan_en`` low, since the functional mode is timed with both at 0. To shift, drive ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` high, and drive ``clk``, ``line_clk`` and ``spi_sclk`` from the same tester edge at up to 20 MHz. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` for k = 0 to 30, and the lengths are given in the table of scan chains above. The longest chain has 119 flops, so a load takes 119 shift cycles (5.95 us at 20 MHz). Change every input 4 to 10 ns after the shift edge and strobe every output 10 ns before the next one. ``out_data[13]`` changes in the middle of the cycle, since chain 13 ends on a falling-edge register.
+In operation, hold ``test_mode`` and ``scan_en`` low, since the functional mode is timed with both at 0. To shift, drive ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` high, and drive ``clk``, ``line_clk`` and ``spi_sclk`` from the same tester edge at up to 20 MHz. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` for k = 0 to 30, and the lengths are given in the table of scan chains above. The longest load is that of chain 13, 118 shift cycles (5.90 us at 20 MHz), and the table of scan chains gives the others. Change every input 4 to 10 ns after the shift edge and strobe every output 10 ns before the next one. ``out_data[13]`` changes in the middle of the cycle, since chain 13 ends on a falling-edge register.
 
 The sign-off times the shift mode only. The capture cycle (``scan_en`` at 0 under ``test_mode``) has no mode of its own, and the project has no ATPG patterns. Shifting leaves every register with the pattern's contents, so take ``test_mode`` low and give ``rst_n`` a low pulse before normal operation.

@@ -34,7 +34,16 @@ Line timing
 
 Each port carries one STM-1 at 4 bits per line clock: one byte every two line clocks, high nibble first, 270 columns a row, 9 rows a frame. ``in_fp`` is high for one line clock, together with the high nibble of column 0 of row 0. Inputs are valid from 2 ns to 13 ns after the rising edge of ``line_clk`` at the pin, and the chip samples them on the next rising edge. Outputs are valid within 12 ns of the rising edge of ``line_clk`` at the pin, into 10 pF.
 
-``out_fp`` is high for one line clock, together with the high nibble of column 0 of output row 0, which carries the bytes of the ingress row marked by ``in_fp``. It trails ``in_fp`` by two rows (1,080 line clocks) plus a fixed delay of 24 line clocks at most, whatever the connection map.
+``out_fp`` marks column 0 of output row 0, which carries the bytes of the ingress row marked by ``in_fp``. How long it stays high depends on the revision that the ID register reports:
+
+========  =======  ===================================================================
+revision  release  ``out_fp``
+========  =======  ===================================================================
+0x01      1.0      high for one line clock, together with the high nibble of column 0
+0x02      1.1      high for two line clocks, together with both nibbles of column 0
+========  =======  ===================================================================
+
+In both revisions the pulse rises with the high nibble and trails ``in_fp`` by two rows (1,080 line clocks) plus a fixed delay of 24 line clocks at most, whatever the connection map. ``out_fp`` is low in every other line clock. Revision 0x02 holds the pulse through the whole byte because a downstream framer may sample it once per byte, on the edge of either nibble. A reset that takes effect between the two nibbles ends the pulse after one line clock.
 
 On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
 
@@ -48,14 +57,45 @@ A transfer starts with a command byte: bit 7 is 1 for a write and 0 for a read, 
 =========  ============================================================================================
 transfer   bits after the command byte
 =========  ============================================================================================
-write      32 data bits on ``spi_mosi``. The write takes effect after the 40th rising edge. A transfer that
-           ends earlier writes nothing, and bits after the 40th are ignored.
+write      32 data bits on ``spi_mosi``. The write takes effect after the 40th rising edge, on the ``clk``
+           edges that Write timing gives. A transfer that ends earlier writes nothing, and bits after the
+           40th are ignored.
 read       8 turnaround bits (``spi_miso`` is 0), then the 32 register bits on ``spi_miso``. The register
            is sampled once, on the second to fourth rising edge of ``clk`` after the 8th rising edge of
            ``spi_sclk``. A change after that is seen only by the next read.
 =========  ============================================================================================
 
 Raising ``spi_cs_n`` at any point aborts the transfer, and the next transfer starts with a new command byte.
+
+``spi_miso`` is driven only while ``spi_cs_n`` is low. The output enable of its tri-state pad is ``spi_cs_n`` inverted, through logic without a register, so the pad turns off as soon as ``spi_cs_n`` rises, with no ``spi_sclk`` or ``clk`` edge, and turns on again as soon as it falls. The disable time at the pins is therefore the delay of that path alone: the ``spi_cs_n`` input pad, the inverter and wires in the partition, and the disable time of the ``spi_miso`` pad.
+
+Write timing
+~~~~~~~~~~~~
+
+The 40th rising edge of ``spi_sclk`` hands a write to the ``clk`` domain through a toggle and a two-flop synchronizer, and the register is written on the ``clk`` edge after the synchronizer's output changes. The table counts the rising edges of ``clk`` after that ``spi_sclk`` edge, starting at 1. A ``clk`` edge at the same instant as the ``spi_sclk`` edge is not counted.
+
+===============================  ====  ===================================================================
+write                            edge  what changes on that edge
+===============================  ====  ===================================================================
+any register                     3     the register takes the new value, both as read back and in its
+                                       effect on the chip
+STATUS, IRQ_EN                   4     ``irq_n`` follows the cleared bits or the new enables
+CTRL.LINE_RESET to 1             3     ``out_data`` goes to all ones and ``out_fp`` to 0 just after the
+                                       edge, without waiting for ``line_clk``
+CTRL.CORE_RESET to 1             3     INIT reads 1 and RESULT reads NONE. ``out_data`` goes to all ones
+                                       and ``out_fp`` to 0 on the first rising edge of ``line_clk`` after
+                                       this edge
+PORT_EN                          3     the ports follow at the first row boundary of the core after this
+                                       edge
+REQUEST while INIT is 1          4     REFUSED_INIT is set, and ``irq_n`` follows on edge 5
+REQUEST while BUSY is 1          5     REFUSED_BUSY is set, and ``irq_n`` follows on edge 6
+REQUEST with a column above 251  4     RESULT reads RANGE. DONE is set on edge 5 and ``irq_n`` follows on
+                                       edge 6. BUSY stays 0
+other REQUEST                    4     the request starts: BUSY is set and RESULT reads PENDING with its
+                                       start slot
+===============================  ====  ===================================================================
+
+INIT and BUSY choose the REQUEST row as they stand between edges 3 and 4. In a simulation without delays the figures are exact, and edge n comes n-1 to n ``clk`` periods after the ``spi_sclk`` edge. On the chip, ``spi_sclk`` is asynchronous to ``clk``, and the synchronizer may take or miss a ``clk`` edge that comes within a few nanoseconds of the ``spi_sclk`` edge at the pins (the window of the synchronizer's first flop, moved by the difference between the two clocks' insertion delays). Every figure in the table is therefore uncertain by one ``clk`` cycle, and a write has taken effect within four ``clk`` periods (34.3 ns) of its 40th ``spi_sclk`` edge.
 
 Registers
 ---------
@@ -65,7 +105,8 @@ All registers are 32 bits. Unused bits read 0, and addresses that are not listed
 =======  ============  ======  ===========  =====================================================
 addr     name          access  reset        content
 =======  ============  ======  ===========  =====================================================
-0x00     ID            R       0x4B58_010n  bits 31:16 0x4B58, bits 15:8 revision 0x01,
+0x00     ID            R       0x4B58_0r0n  bits 31:16 0x4B58, bits 15:8 revision (r),
+                                            0x01 in release 1.0 and 0x02 in release 1.1,
                                             bits 3:0 PATH_UNITS (n)
 0x01     CTRL          RW      0            control
 0x02     PORT_EN       RW      0            bit k enables port k (ingress and egress)
@@ -133,10 +174,10 @@ A read returns the value last written. A write is taken as follows, in this orde
 
 1. While INIT is 1, the request is refused: REFUSED_INIT is set, and RESULT and BUSY do not change.
 2. While BUSY is 1, the request is refused: REFUSED_BUSY is set, and the running request and RESULT do not change.
-3. If IN_COL or OUT_COL is above 251, the request ends at once with RANGE, before any scan.
+3. If IN_COL or OUT_COL is above 251, the request ends with RANGE without a scan, on the edges that Write timing gives.
 4. Otherwise the request starts: BUSY is set, RESULT shows PENDING with its start slot, and the scan runs as the specification describes.
 
-When a request ends, BUSY clears, RESULT holds the outcome and DONE is set. A request that was started is never refused later. A connect ends within 1512/n slot periods plus 30 cycles, and a disconnect within 1,552 cycles (0.95 and 0.96 rows with three path-test units).
+When a request ends, BUSY clears, RESULT holds the outcome and DONE is set. A request that was started is never refused later. Counted from the 40th rising edge of ``spi_sclk`` of its write to the ``clk`` edge on which ``irq_n`` shows DONE, a connect ends within 1512/n slot periods plus 30 cycles, and a disconnect within 1,552 cycles (0.95 and 0.96 rows with three path-test units).
 
 RESULT
 ~~~~~~
@@ -188,7 +229,7 @@ request while another runs                                  refused, REFUSED_BUS
 request while the core initializes or is in reset           refused, REFUSED_INIT set
 connect to an output column that has a connection           OUTPUT_BUSY after the full scan; nothing written
 disconnect of an output column without a connection         NOT_CONNECTED after the full scan; nothing written
-column 252 to 255 on either side                            RANGE at once, for connect and disconnect
+column 252 to 255 on either side                            RANGE without a scan, for connect and disconnect
 no slot free at both ends with a free path                  NO_PATH (only when the input already sources more than 252
                                                             connections)
 connect to the same input column as another connection      allowed (a broadcast); each output column is a connection of its own

@@ -229,7 +229,7 @@ Line side
 
 The receive FIFO has 4 entries of 65 bits and Gray-coded pointers. The core takes entries as they arrive. After a reset of either side it discards every entry until its own initialization has ended, and then every entry up to the first frame flag (the ingress stream is then locked). It counts columns from the frame flag that locked the stream, writes TU-12 columns 18 to 269 into the ingress banks and discards columns 0 to 17. A later frame flag only checks the alignment and never restarts the count, so a stray frame pulse sets ALIGN but does not move the columns. A frame whose pulse is missing is counted on from row 8 to row 0 by the receiver's own count, which also sets the frame flag of its column 0.
 
-In every core row after alignment, ``kx_timing`` reads out column c of the egress banks at row cycle 6c+2 and sends one entry per column to ``kx_line_tx`` through the transmit FIFO (4 entries of 65 bits, Gray pointers). Columns 0 to 17 carry 0x00. The frame flag is set on column 0 of core row 2, which carries ingress row 0. ``kx_line_tx`` starts reading once the FIFO holds two entries, then takes one entry every two line clocks and launches the high nibble and then the low nibble on ``out_data``, with ``out_fp`` high in the line clock of the high nibble of a flagged entry. Before it starts, it drives all ones on ``out_data`` and 0 on ``out_fp``. A transmitter that finds the FIFO empty stops in the same way and starts again once the FIFO holds two entries. A write into either FIFO while it holds 4 entries is dropped, and the four oldest entries are kept.
+In every core row after alignment, ``kx_timing`` reads out column c of the egress banks at row cycle 6c+2 and sends one entry per column to ``kx_line_tx`` through the transmit FIFO (4 entries of 65 bits, Gray pointers). Columns 0 to 17 carry 0x00. The frame flag is set on column 0 of core row 2, which carries ingress row 0. ``kx_line_tx`` starts reading once the FIFO holds two entries, then takes one entry every two line clocks and launches the high nibble and then the low nibble on ``out_data``. For a flagged entry ``out_fp`` is high with both nibbles in revision 0x02 (release 1.1), and with the high nibble alone in revision 0x01 (release 1.0). The revision field of the ID register tells the two apart. Before it starts, it drives all ones on ``out_data`` and 0 on ``out_fp``. A transmitter that finds the FIFO empty stops in the same way and starts again once the FIFO holds two entries. A write into either FIFO while it holds 4 entries is dropped, and the four oldest entries are kept.
 
 The egress frame pulse therefore trails the ingress pulse by two rows plus a fixed delay of about 8 to 12 line clocks, which must stay within 24 line clocks for every connection map.
 

@@ -47,6 +47,11 @@ Two fresh CTS runs of the release run's placement (4 threads, 48 s each), with t
 came in different orders. That pair happened to pick the same leaves and gave identical ``4_1_cts``
 databases, which is why the spread shows only between some builds.
 
+A fourth clean build, at 99e697e for the development of the 1.1 ECO (runs/eco-4.rst), gave another tree
+(``4_1_cts`` 127b23c4) with ``u_conn_bank_1`` on ``clknet_leaf_266``, and setup +0.181 ns and hold
++0.0245 ns on the ECO's own extraction. Whether leaf 266 ties with the other two on that build was not
+checked.
+
 Fix
 ---
 

@@ -182,6 +182,28 @@ proc buffered_nets {net} {
   return $nets
 }
 
+# Return the clock port behind a clock pin, through a built clock tree
+# The flow's clock_source stops at 16 cells, which covers a placed design but not a routed one, whose
+# tree puts up to 18 buffers between clk and a register.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [lsearch -inline -all -not [lmap candidate [$net getITerms] {
+      expr {[$candidate isOutputSignal] ? $candidate : ""}
+    }] ""]
+    if {[llength $driver] != 1} { return "" }
+    set inst [[lindex $driver 0] getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
 # Check scan chains by walking them in the netlist, from in_data[k] to the mux on out_data[k]
 puts "rule: scan chains"
 set scan_input [dict create]
@@ -194,13 +216,15 @@ set stitched 0
 for {set k 0} {$k < 64} {incr k} {
   set in_bterm [$block findBTerm "in_data\[$k\]"]
   if {$in_bterm eq "NULL"} break
-  set net [$in_bterm getNet]
-  if {![dict exists $scan_input [$net getName]]} continue
-  set heads [dict get $scan_input [$net getName]]
+  set heads {}
+  foreach net [buffered_nets [$in_bterm getNet]] {
+    if {[dict exists $scan_input [$net getName]]} { lappend heads {*}[dict get $scan_input [$net getName]] }
+  }
+  if {[llength $heads] == 0} continue
   if {[llength $heads] != 1} { fail "in_data\[$k\] feeds [llength $heads] chain heads"; continue }
   incr chains
   set inst [lindex $heads 0]
-  set domain [lindex [clock_source [$inst findITerm CLK]] 0]
+  set domain [clock_port [$inst findITerm CLK]]
   if {$domain eq ""} { fail "chain $k starts on [$inst getName], whose clock reaches no port" }
   set length 0
   set visited [dict create]
@@ -208,7 +232,7 @@ for {set k 0} {$k < 64} {incr k} {
   while {1} {
     incr length
     dict set visited [$inst getName] 1
-    set this_domain [lindex [clock_source [$inst findITerm CLK]] 0]
+    set this_domain [clock_port [$inst findITerm CLK]]
     if {$domain ne "" && $this_domain ne $domain && [incr strays] == 1} {
       set stray [list [$inst getName] [expr {$this_domain eq "" ? "a clock that reaches no port" : $this_domain}]]
     }

@@ -403,15 +403,19 @@ eco-core:
 	$(CORE) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
 	$(MAKE) core-views CORE_VARIANT=$(ECO_NAME)
 
-# The top keeps its 1.0 database. Only its GDS is merged again, with the ECO's partition, and filled.
+# The top keeps its 1.0 netlist, placement and routing, read again from its DEF with the ECO partition's
+# abstract. Its GDS is merged again with the ECO's partition, and filled.
 eco-chip:
 	test -s $(CHIP_RESULTS)/6_final.odb && test -s $(CHIP_RESULTS)/sealring.gds
 	test -s $(ECO_CORE_RESULTS)/views/kx_core.lef && test -s $(ECO_CORE_RESULTS)/6_final.gds
 	rm -rf $(ECO_CHIP_RESULTS) $(BUILD)/logs/ihp-sg13g2/kx_chip/$(ECO_NAME) $(BUILD)/reports/ihp-sg13g2/kx_chip/$(ECO_NAME)
 	mkdir -p $(ECO_CHIP_RESULTS) $(BUILD)/logs/ihp-sg13g2/kx_chip/$(ECO_NAME) $(BUILD)/reports/ihp-sg13g2/kx_chip/$(ECO_NAME)
-	for file in 6_final.odb 6_final.sdc 6_final.def 6_final.v sealring.gds; do \
+	for file in 6_final.sdc 6_final.def 6_final.v sealring.gds; do \
 	  cp $(CHIP_RESULTS)/$$file $(ECO_CHIP_RESULTS)/$$file || exit 1; \
 	done
+	KX_TOP_DEF=$(CHIP_RESULTS)/6_final.def $(CHIP) FLOW_VARIANT=$(ECO_NAME) KX_CORE_VIEWS=$(ECO_CORE_RESULTS)/views \
+	  KX_CORE_GDS=$(ECO_CORE_RESULTS)/6_final.gds run RUN_SCRIPT=$(CURDIR)/flow/kx_chip/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top
+	test -s $(ECO_CHIP_RESULTS)/6_final.odb
 	$(CHIP) FLOW_VARIANT=$(ECO_NAME) KX_CORE_VIEWS=$(ECO_CORE_RESULTS)/views KX_CORE_GDS=$(ECO_CORE_RESULTS)/6_final.gds \
 	  SEAL_GDS=$(ECO_CHIP_RESULTS)/sealring.gds do-gds
 	scripts/chip_fill.sh $(ECO_CHIP_RESULTS)/6_final.gds $(ECO_CHIP_RESULTS)/kx_chip.gds

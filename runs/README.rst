@@ -44,6 +44,8 @@ antenna-1    release-1 route     5_2_route     n/a              n/a       n/a   
 signoff-7    clean, 81e21b1      both levels   +0.492 / +3.384  0.000     +0.034  0         0    48.4%, core SIGNOFF PASS; chip open on mutants
 release-1.0  clean, a1d5ed1      both levels   +0.262 / +3.319  0.000     +0.032  0         0    48.4%; chip power 58.05 mW (spi_miso probe)
 release-1.0  clean, 7a5537d      both levels   +0.262 / +3.319  0.000     +0.032  0         0    48.4%, the release run; core PASS, chip open on mutants
+eco-4        99e697e base, ECO   6_final       +0.181 / +3.262  0.000     +0.072  0         0    48.4%, 18 cells added, 41 spacers taken out, 91 nets rerouted
+release-1.1  clean, c86fc25      both levels   +0.262 / +3.319  0.000     +0.072  0         0    48.4%, ECO 14 cells; core PASS, chip open on mutants
 ===========  ==================  ============  ===============  ========  ======  ========  ===  ===========================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the

@@ -50,7 +50,9 @@ databases, which is why the spread shows only between some builds.
 A fourth clean build, at 99e697e for the development of the 1.1 ECO (runs/eco-4.rst), gave another tree
 (``4_1_cts`` 127b23c4) with ``u_conn_bank_1`` on ``clknet_leaf_266``, and setup +0.181 ns and hold
 +0.0245 ns on the ECO's own extraction. Whether leaf 266 ties with the other two on that build was not
-checked.
+checked. The base of the release run ``release-1.1`` (c86fc25) repeated the 1.0 release run's tree
+(``4_1_cts`` a74c2c8a, ``u_conn_bank_1`` on ``clknet_leaf_261``) from the same placement (``3_place``
+d7c3a73d, the same as the development base above).
 
 Fix
 ---

@@ -6,13 +6,50 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 The routed chip of run `release-1.0`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of the same run.
 
+## Releases
+
+| release | commit | change | build | status |
+|---|---|---|---|---|
+| 1.0 | 7a5537d | first release | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
+| 1.1 | c86fc25 | `out_fp` held through both nibbles of column 0, ID revision 0x02, as an ECO on the routed 1.0 partition | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
+
+Both releases build from a checkout of this repository. rtl/, tb/, model/, the constraints and the flow scripts are those of 1.0, so `make signoff` rebuilds and signs off release 1.0 as before. Release 1.1 is the same 1.0 database with the ECO applied: eco/kx_1_1.patch changes a copy of the RTL, bench and reset simulation (build/eco/source), eco/kx_core_1_1.tcl makes the same change in the routed partition, and signoff/kx_core_eco.toml and kx_chip_eco.toml sign it off against the patched RTL (runs/eco-4.rst).
+
+## Release 1.1
+
+Release 1.1 is commit c86fc25. `make release-1.1 KX_RUN=release-1.1` on a clean checkout of it, with an empty build folder, is its release run (runs/release-1.1.rst, 119 minutes on 8 threads), and every figure in the table below comes from that run. The ECO added 4 cells for the change and 10 hold buffers to the routed 1.0 partition, in the places of 32 decap and filler cells; it touches the base layers, since the partition has no spare cells (runs/eco-4.rst). `kx_core_eco` is signed off: it gave SIGNOFF PASS with its frozen table and goals, and `signoff run --release` on the run's build passed as well (31 checks). `kx_chip_eco` is not signed off. Its one open item is the mutant draw, 24 of 30 in this run where the bar is 26 (see Open items), and every other check passed, the frozen top, the kit's DRC and LVS and the levels check included. Every one of the project's own checks passed on the ECO's layout and the patched RTL.
+
+### Targets and measured results of release 1.1
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | `kx_core` +0.262 ns func, +3.319 ns shift; flat over both levels +0.262 ns func, +2.654 ns shift | `release-1.1` |
+| hold, every corner, 0.05 ns uncertainty | slack >= 0 | `kx_core` +0.072 ns (fast corner); flat +0.072 ns func, +0.073 ns shift; the ECO's goal is +0.05 ns | `release-1.1` |
+| line inputs | 2 to 13 ns after `line_clk` at the pad | setup margin +10.093 ns, hold margin +2.129 ns at the package pins (doc/board_timing.rst) | `release-1.1` |
+| line outputs | valid within 12 ns into 10 pF | 8.607 ns at the slow corner, at least 2.369 ns at the fast corner | `release-1.1` |
+| SPI | mode 0, 40% of the period in and out | margins of at least +2.695 ns (input hold), +11.886 ns on input setup | `release-1.1` |
+| throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports, on the patched RTL and on both levels' netlists | `release-1.1` (bench, gatesim) |
+| chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks; `out_fp` high for both nibbles of column 0 | `release-1.1` |
+| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | `release-1.1` |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.978 ns at the slow corner | `release-1.1` |
+| size | about 30,000 cells (estimate) | 18,242 synthesized cells (patched RTL); 24,647 placed with tree, repair, scan and the ECO | `release-1.1` |
+| outline, pads, layers | as release 1.0 | unchanged: frozen ports, pins, pin order and outline of `kx_core`; the top's netlist, placement and base layers; no signal wire above Metal5 | `release-1.1` |
+| scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the ECO's netlist | `release-1.1` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.083% (0.995 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `release-1.1` |
+| DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut); supply pads up to 18.6 mA | `release-1.1` (`make em-check`) |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `release-1.1` |
+| seal ring and fill | in the GDS | as 1.0; the ECO's gaps refilled with 33 decap and filler cells and the partition's metal fill drawn again | `release-1.1` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 24 of 30 (80%), control 20 of 20 | `release-1.1` |
+| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-1.1` |
+| ECO goals | cells added at most 40, removed 0, nets rerouted at most 150, setup and hold at least 0.05 ns | `kx_core` 14, 0, 76, +0.262 ns, +0.072 ns; `kx_chip` 0, 0, 0 | `release-1.1` |
+
 ## Release 1.0
 
-Release 1.0 is commit 7a5537d. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS, and `signoff run --release` on the release run's partition passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
+Release 1.0 is commit 7a5537d, and its figures below stay as they were measured. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS, and `signoff run --release` on the release run's partition passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
 
-The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/signoff-7.rst), the same design and flow. The release run agrees with it in every verdict, and its figures differ within the spread that a clean build shows from run to run (runs/release-1.rst compares them). Commits after 7a5537d change only documents and run records.
+The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/signoff-7.rst), the same design and flow. The release run agrees with it in every verdict, and its figures differ within the spread that a clean build shows from run to run (runs/release-1.rst compares them). The 1.0 board timing sheet is doc/board_timing.rst as of 7a5537d; the file now holds that of release 1.1.
 
-## Targets and measured results
+### Targets and measured results of release 1.0
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -63,11 +100,15 @@ The test command is
 
     make ci
 
-which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants,coverage` on `kx_chip` and, beside it, `signoff run --only lock,design,bench,coverage` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules, and `signoff run --early` on both levels. It takes about 5 minutes.
+which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants,coverage` on `kx_chip` and, beside it, `signoff run --only lock,design,bench,coverage` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules, and `signoff run --early` on both levels. Beside those it applies the 1.1 patch (`make eco-source`) and runs the bench and the chip's mutants of release 1.1 on the patched copy (`make ci-eco`). It takes about 6 minutes.
 
     make signoff KX_RUN=name
 
-rebuilds both levels from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 90 minutes on 8 threads, most of it in detailed routing and the two DRC runs. Other targets:
+rebuilds both levels of release 1.0 from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 90 minutes on 8 threads, most of it in detailed routing and the two DRC runs.
+
+    make release-1.1 KX_RUN=name
+
+builds the 1.0 database the same way, applies the ECO of release 1.1 (`make eco-synth`, `eco-core`, `eco-chip`), runs the sign-off of `signoff/kx_core_eco.toml` and `signoff/kx_chip_eco.toml`, the project's own checks on the ECO's layout and the patched RTL (`make eco-layout-checks`, `eco-signoff-checks`), and writes the views of 1.1 to build/views_1_1 with the pad list and the board timing sheet. It takes about 120 minutes on 8 threads. Other targets:
 
 | target | what it does |
 |---|---|
@@ -81,6 +122,8 @@ rebuilds both levels from the RTL to GDS, runs the full sign-off of `kx_core` an
 | `make cell-counts`, `outline-goal` | `kx_core` cells for `PATH_UNITS` = 1, 2 and 3; the outline that 52% utilization gives |
 | `make image`, `route-image`, `chip-image` | the layout pictures under runs/ |
 | `make eco` | the routed ECO of the partition, as the flow variant `eco` (runs/eco-2.rst, eco-3.rst) |
+| `make eco-source`, `eco-synth` | the 1.1 copy of the RTL, bench and reset simulation in build/eco/source; its synthesis, for `equiv` |
+| `make eco-core`, `eco-chip` | the 1.1 ECO on the routed 1.0 partition (flow variant `eco_1_1`); the top's GDS merged again with it |
 | `make plane-search` | every state of one slot under connects and disconnects, and the planes the route search picks (about 5 minutes) |
 
 The project's own checks, each shown failing on bad inputs in runs/checks-1.rst to checks-3.rst and the records named:
@@ -109,6 +152,8 @@ build/flow/results/ihp-sg13g2/kx_chip/base/kx_chip.gds. The 6_final.gds beside i
 | `make chip-views` | netlist, SPEF for each corner and die abstract of the routed chip, in kx_chip/base/views of the flow results |
 | `make views` | the views below, copied into build/views |
 
+For release 1.1, `make eco-views` (the last step of `make release-1.1`) writes the same files from the ECO's variant `eco_1_1` into build/views_1_1, and the pad list and board timing sheet from it. The chip's GDS of 1.1 is build/flow/results/ihp-sg13g2/kx_chip/eco_1_1/kx_chip.gds.
+
 `make views` copies the partition's views from `make core-views` and both GDS as the flow wrote them, and rebuilds no layout. It fails if any of them is missing. Corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and modes func and shift.
 
 | file | content |
@@ -127,10 +172,14 @@ build/flow/results/ihp-sg13g2/kx_chip/base/kx_chip.gds. The 6_final.gds beside i
 
 ## Open items
 
-`kx_core` is signed off. One item stands in signoff/pending, and it keeps the chip from sign-off:
+`kx_core` is signed off in both releases. One item stands in signoff/pending for each top configuration, and it keeps the chip from sign-off in both:
 
-- The chip's mutant draw catches 25 of 30 (83%) where the bar is 85%, that is 26. Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The five that survive change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), and an extra read in an ingress bank's write cycle whose data the fabric never samples (26). signoff/pending gives the reason for each. The bench's checks of `irq_n` and `spi_miso` in every cycle, added since, caught none of the five. The partition's draw passes (26 of 30).
+- The chip's mutant draw catches 24 or 25 of 30 where the bar is 85%, that is 26. The command proves mutant 32 equivalent in about 14 s of its 20 s CPU bound on a quiet machine; on a loaded one the proof stops undecided and 32 counts as a survivor, so the draw depends on the machine (25 in `release-1.0`, 24 on the patched RTL in this build's trial, 24 in `release-1.1`). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The five that survive change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), and an extra read in an ingress bank's write cycle whose data the fabric never samples (26). The command's own proofs settle none of them: for 0, 5, 9 and 29 they stop undecided at their bound of 8 time frames, and for 26 they find the mutant unequal at the ingress bank's pins in the second frame, where the extra read shows. signoff/pending gives the reason for each. The ECO of 1.1 leaves these lines as they are.
 
-The chip bench compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (a register write taking effect, the end of a request, the return of PARITY), which cover 0.2% to 1.1% of a run's cycles. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z in every cycle, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 in the first four cycles after `spi_cs_n` rises and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition.
+The partition's draw passes at 26 of 30, exactly its bar. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
 
-Noticed and not changed: the `eco` variant of the partition is not signed off (runs/eco-3.rst). A clean build does not always repeat at a fixed thread count. The two release runs at a1d5ed1 and 7a5537d gave the same partition database, while `signoff-7` at 81e21b1, with the same flow files, gave another (setup +0.492 ns against +0.262 ns, on the same path). `release-1` and `signoff-6` differed in the same way. The clock tree step has given different databases from the same placement.
+Clean builds of the same commit do not repeat. The clock tree step is the first that differs, because flow/kx_core/clock.tcl gathers each SRAM's capture registers in the order of their heap addresses and takes the first of two leaves with equal counts (runs/repeat-1.rst). Three clean builds gave `kx_core` setup of +0.492, +0.262 and +0.136 ns, and hold of +0.034 to +0.015 ns at the fast corner. The 1.0 scripts stay frozen in release 1.1, so the fix goes into the next base revision: sort the capture registers by instance name, and break a tie between leaves by leaf name. Release 1.1's ECO repairs hold on whatever base it is given, to 0.07 ns on its own extraction.
+
+The bench of release 1.1 compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench in tb/ is unchanged and allows a window of 1 to 16 `clk` edges for a write to take effect.
+
+Noticed and not changed: the interface gives the `spi_miso` disable time as the delay of a path without a register, but no figure in nanoseconds, which only flat timing from `spi_cs_n` through the pad's disable arc would give; the board timing sheet has no such row. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.

@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
-NUM_CORES := 8
+# The flow's configurations fix their own thread count. This one serves the views, sign-off and checks.
+override NUM_CORES := 8
 export TMPDIR := /tmp
 
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
@@ -461,6 +462,18 @@ release-1.1: finish
 	signoff run signoff/kx_chip_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-signoff-checks || status=1; \
 	$(MAKE) eco-views KX_RUN=$(KX_RUN) || status=1; \
+	exit $$status
+
+# Every stage's database of the 1.0 base and the top in this build against those of another build folder
+# (OTHER, the folder that holds results/ and reports/), with the timing of each final report
+OTHER ?=
+.PHONY: compare-builds
+compare-builds:
+	test -n "$(OTHER)"
+	status=0; \
+	python3 scripts/compare_builds.py $(CORE_RESULTS) $(OTHER)/results/ihp-sg13g2/kx_core/base \
+	  --reports $(CORE_REPORTS) $(OTHER)/reports/ihp-sg13g2/kx_core/base || status=1; \
+	python3 scripts/compare_builds.py $(CHIP_RESULTS) $(OTHER)/results/ihp-sg13g2/kx_chip/base || status=1; \
 	exit $$status
 
 clean:

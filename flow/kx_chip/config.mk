@@ -3,7 +3,10 @@ export KX_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 export DESIGN_NAME = kx_chip
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 8
+
+# Fix the thread count of every stage, so that neither the command line nor the machine can change the
+# databases that a build gives
+override export NUM_CORES = 8
 
 # Sources: the partition stays a black box, placed from its own abstract
 export KX_RTL ?= $(KX_ROOT)/rtl

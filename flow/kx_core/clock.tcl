@@ -27,11 +27,13 @@ proc capture_registers {inst} {
     foreach load [$net getITerms] {
       set cell [$load getInst]
       if {$cell ne $inst && [[$cell getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
-        lappend found $cell
+        dict set found [$cell getName] $cell
       }
     }
   }
-  return [lsort -unique $found]
+
+  # Order by instance name, since a handle's text holds its heap address
+  return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
 }
 
 # Hang each SRAM on a leaf of its capture registers, or beside one on a copy of the leaf's buffer
@@ -46,6 +48,7 @@ foreach name [lsort [dict keys $::kx_sram_clock]] {
   foreach flop $captures {
     dict incr leaves [[[$flop findITerm CLK] getNet] getName]
   }
+  set leaves [lsort -dictionary -stride 2 -index 0 $leaves]
   set ranked [lmap {leaf count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {set leaf}]
 
   set chosen ""

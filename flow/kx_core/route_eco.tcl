@@ -28,6 +28,10 @@ file delete $raw
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Repair and legalize on one thread, since the access points of new cells are stored in an order that
+# follows the threads (see route_pre.tcl)
+set_thread_count 1
+
 # Repair setup and hold, and legalize. The flow passes HOLD_SLACK_MARGIN to the stages up to global
 # routing only, so the margins are given here. The resizer has no wire estimate for a net that it creates
 # on the extracted design, and buffers that it added here for fanout or setup drove 400 fF through long
@@ -97,11 +101,14 @@ proc clear_decaps_near_antennas {} {
 
 # Route again, and repair the antennas of the new wires. A diode's own route can break the rule on a
 # neighbouring net, so repeat until the check is clean, and stop the flow if it never is.
+set_thread_count $::env(NUM_CORES)
 detailed_route {*}$::all_args
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
+  set_thread_count 1
   clear_decaps_near_antennas
   repair_antennas
+  set_thread_count $::env(NUM_CORES)
   detailed_route {*}$::all_args
   incr rounds
 }

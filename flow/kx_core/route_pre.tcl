@@ -35,3 +35,8 @@ utl::report "Placed $added input diodes"
 detailed_placement
 global_connect
 check_placement -verbose
+
+# Run the rest of the stage on one thread. Once pin access has run, every cell that repair adds gets its
+# access points on several threads, and the order in which they are stored in the database then changes
+# from run to run.
+set_thread_count 1

@@ -49,6 +49,10 @@ foreach fill $fills {
 }
 utl::report "ECO: removed [llength $fills] metal fill shapes"
 
+# Edit, repair and place on one thread, since the access points of new cells are stored in an order that
+# follows the threads (see route_pre.tcl)
+set_thread_count 1
+
 # Make the netlist edits
 global_route -start_incremental
 utl::report "ECO: netlist edits from $::env(KX_ECO_EDITS)"
@@ -257,14 +261,94 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 file delete $drc_report
+set_thread_count $::env(NUM_CORES)
 detailed_route {*}$route_args
+
+# Clear the spacers beside each gate of a violating net
+# The rows hold no free site, so the legalizer inside the antenna repair finds room for a diode only where
+# this stage has taken spacers out. Without it, a diode that lands far from such a gap stops the stage
+# (DPL-0036). The sites left over are filled again at the end.
+proc clear_spacers_near_antennas {round} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/6_0_eco_antennas_$round.log
+  check_antennas -report_violating_nets -report_file $report
+  set in [open $report r]
+  set names [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read $in]] {set name}]
+  close $in
+  if {![llength $names]} {
+    utl::error KX 27 "ECO: no violating net read from $report"
+  }
+  set margin [expr {round(3 * $::dbu)}]
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error KX 28 "ECO: net $name of the antenna report not found"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      foreach y [list [expr {[$box yMin] - $::row_height}] [$box yMin] [expr {[$box yMin] + $::row_height}]] {
+        foreach other [span_occupants [expr {[$box xMin] - $margin}] $y [expr {[$box xMax] + $margin}] \
+                         [expr {$y + $::row_height}]] {
+          set spacer [$block findInst $other]
+          if {![[$spacer getMaster] isFiller]} continue
+          lassign [$spacer getLocation] sx sy
+          lappend ::removed [list $other [[$spacer getMaster] getName] $sx $sy]
+          set items [dict get $::occupants $sy]
+          set index [lsearch -exact -index 4 $items $other]
+          dict set ::occupants $sy [lreplace $items $index $index]
+          odb::dbInst_destroy $spacer
+          incr cleared
+        }
+      }
+    }
+  }
+  utl::report "ECO: antenna round $round, cleared $cleared spacers beside the gates of [llength [lsort -unique $names]] nets"
+}
+
+# Record the diodes that a repair made, and stop on one that stands on another cell or on a cell that the
+# legalizer moved
+proc take_new_diodes {changed_before} {
+  set block [ord::get_db_block]
+  foreach inst [changed_cells] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && $name ni $changed_before} {
+      lassign [$inst getLocation] x y
+      utl::error KX 30 [format "ECO: antenna repair moved %s to (%.2f, %.2f)" $name \
+        [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+    if {[dict exists $::before $name] || [dict exists $::placed_new $name]} continue
+    set box [$inst getBBox]
+    set where [format "(%.2f, %.2f)" [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+    foreach other [span_occupants [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      utl::error KX 26 "ECO: [$inst getName] at $where overlaps $other"
+    }
+    dict lappend ::occupants [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+    dict set ::placed_new $name 1
+    utl::report "ECO: antenna diode $name at $where"
+  }
+}
 
 # Repair the antennas of the new wires
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 4} {
-  repair_antennas
-  detailed_route {*}$route_args
   incr rounds
+  set_thread_count 1
+  clear_spacers_near_antennas $rounds
+  set changed_before [lmap inst [changed_cells] {$inst getName}]
+  if {[catch {repair_antennas} message]} {
+    foreach inst [changed_cells] {
+      if {[dict exists $before [$inst getName]] || [dict exists $placed_new [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      utl::report [format "ECO: %s %s at (%.2f, %.2f)" [[$inst getMaster] getName] [$inst getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    utl::error KX 29 "ECO: antenna repair round $rounds failed: $message"
+  }
+  take_new_diodes $changed_before
+  set_thread_count $::env(NUM_CORES)
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {[check_antennas] > 0} {
@@ -284,28 +368,6 @@ if {$violations > 0} {
 }
 if {![design_is_routed]} {
   utl::error KX 24 "ECO: the design has unrouted nets"
-}
-
-# Take out the spacers under the antenna diodes, which the repair places among them
-foreach inst [changed_cells] {
-  set name [$inst getName]
-  if {[dict exists $before $name] || [dict exists $placed_new $name]} continue
-  set box [$inst getBBox]
-  foreach other [span_occupants [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-    set spacer [$block findInst $other]
-    if {![[$spacer getMaster] isFiller]} {
-      utl::error KX 26 "ECO: [$inst getName] overlaps $other"
-    }
-    lassign [$spacer getLocation] sx sy
-    lappend removed [list $other [[$spacer getMaster] getName] $sx $sy]
-    set items [dict get $occupants $sy]
-    set index [lsearch -exact -index 4 $items $other]
-    dict set occupants $sy [lreplace $items $index $index]
-    odb::dbInst_destroy $spacer
-  }
-  dict lappend occupants [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
-  dict set placed_new $name 1
-  utl::report "ECO: antenna diode $name at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
 }
 
 # Fill the sites left over with decap cells where they fit and filler cells elsewhere, in one call, since

@@ -284,12 +284,17 @@ scan-sim:
 reset-sim:
 	scripts/reset_sim.sh build/own_checks/reset $(RESET_SWAP)
 
-# Own checks: DC current density of the supply grids from the sign-off current files, and the outline
-# that the starting utilization gives from the synthesized area
+# Own checks: DC current density of the supply grids from the sign-off current files, DC current of the
+# I/O supply pads and ring from the chip's pad ring, and the outline that the starting utilization gives
+# from the synthesized area
 .PHONY: em-check outline-goal flat-timing
 EM_RUNS ?= build/signoff/kx_core build/signoff/kx_chip
+EM_CHIP_RUN ?= build/signoff/kx_chip
 em-check:
-	for run in $(EM_RUNS); do python3 scripts/em_check.py $$run || exit 1; done
+	status=0; \
+	for run in $(EM_RUNS); do python3 scripts/em_check.py $$run || status=1; done; \
+	python3 scripts/io_supply.py $(EM_CHIP_RUN) || status=1; \
+	exit $$status
 
 # Flat timing of the chip over the partition, every mode at every corner, from both levels' sign-off runs
 flat-timing:
@@ -435,7 +440,8 @@ eco-layout-checks:
 eco-signoff-checks:
 	status=0; \
 	scripts/flat_timing.sh build/flat_timing_eco build/signoff/kx_chip_eco build/signoff/kx_core_eco || status=1; \
-	$(MAKE) em-check EM_RUNS="build/signoff/kx_core_eco build/signoff/kx_chip_eco" || status=1; \
+	$(MAKE) em-check EM_RUNS="build/signoff/kx_core_eco build/signoff/kx_chip_eco" \
+	  EM_CHIP_RUN=build/signoff/kx_chip_eco || status=1; \
 	exit $$status
 
 # Views, pad list and board timing sheet of release 1.1

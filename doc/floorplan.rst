@@ -53,6 +53,10 @@ In ``kx_core`` the grid has Metal1 rails on every row, Metal5 straps (2.2 um, ce
 
 The static IR-drop budget of 3% is shared between the levels, since their drops add: 2.0% for ``kx_core`` and 1.0% for ``kx_chip``.
 
+The I/O cells take their supply from a ring that the pad cells form by abutment. Every pad, corner and filler carries IOVDD and IOVSS rails on Metal3 to TopMetal2, and the ring is closed all the way round the die. The four IOVDD and four IOVSS pads on the east edge feed it. The core supply pads cut the ring's TopMetal2 rails, and the IOVdd pads cut the wide TopMetal2 rails of IOVSS, so the ring is narrowest at those pads.
+
+The line outputs and ``out_fp`` drive 10 pF and change at most once per line clock, which gives 0.85 mA each at the fast corner (3.6 V), the pad's own energy from the I/O Liberty included. ``spi_miso`` and ``irq_n`` drive 5 pF and are taken at one change per 20 MHz shift clock, because both come from scan flops. In all, the chip draws at most 28.6 mA from IOVDD and returns the same current through IOVSS. ``make em-check`` judges every supply pad on the current of all pads up to the next pad of its net on either side, and the ring at every cell on the current of all the pads on one side of it. The I/O library states no current limit for its supply pads, so a pad is judged by its narrowest metal from the bond pad to the ring (55 um of TopMetal2 in the IOVdd pad and 58 um of Metal2 in the IOVss pad, measured in the kit's layout of the cells). A single IOVSS pad reaches 12.5% of its limit and the ring 0.9%, and the whole IOVSS current through one pad would use 24.6%. If you add an output pad, you must give its board load and rate in ``scripts/io_supply.py``, or the check fails.
+
 Density budget
 --------------
 

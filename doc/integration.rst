@@ -147,7 +147,7 @@ The pads are listed in the pad list, and the timing at every pin is given in the
 Supplies and power-up
 ~~~~~~~~~~~~~~~~~~~~~
 
-The chip has two supplies. The core supply (VDD and VSS) enters through 12 pads on the west, north and south edges, and the I/O supply (IOVDD and IOVSS) through 8 pads on the east edge, one pair after each group of eight line outputs. Sign-off covers the core at 1.08 to 1.32 V and the I/O cells at 3.0 to 3.6 V. The chip draws 52.65 mW from the core supply in the workload bench run at the typical corner (``release-1.0``). The current of the I/O supply, which the 32 line outputs into 10 pF set, was not analysed.
+The chip has two supplies. The core supply (VDD and VSS) enters through 12 pads on the west, north and south edges, and the I/O supply (IOVDD and IOVSS) through 8 pads on the east edge, one pair after each group of eight line outputs. Sign-off covers the core at 1.08 to 1.32 V and the I/O cells at 3.0 to 3.6 V. The chip draws 52.65 mW from the core supply in the workload bench run at the typical corner (``release-1.0``). The I/O supply carries at most 28.6 mA at the fast corner, set by the 32 line outputs and ``out_fp`` into 10 pF, and ``make em-check`` holds each I/O supply pad and the pad ring to the technology's current limits (see the floorplan note).
 
 The design states no order for bringing up the two supplies, and none was analysed. Hold ``rst_n`` low until both supplies are within range and ``clk`` and ``line_clk`` are running.
 

@@ -19,6 +19,7 @@ CORNERS = {"slow_1p08V_125C": "slow", "fast_1p32V_m40C": "fast"}
 #   hold_out  output held after the edge, slack, at least 0
 #   bound     delay within a max-delay bound, bound - slack
 #   pin_bound delay from the clock pin, the clock's arrival at the launching register plus the path
+#   pin_delay delay from pin to pin, the longest path at the slow corner and the shortest at the fast
 CHECKS = [
     ("line_in", "setup", "func", "input setup time", "setup_in", "line_clk", 25.7202, 13.0),
     ("line_in", "hold", "func", "input hold time", "hold_in", "line_clk", 25.7202, 2.0),
@@ -28,6 +29,8 @@ CHECKS = [
     ("spi_in", "hold", "func", "input hold time", "hold_in", "spi_sclk", 200.0, 0.0),
     ("spi_out", "setup", "func", "output valid", "valid_out", "spi_sclk", 200.0, 80.0),
     ("spi_out", "hold", "func", "output hold (minimum output delay)", "hold_out", "spi_sclk", 200.0, 0.0),
+    ("spi_release", "disable", "func", "disable time from ``spi_cs_n`` rise", "pin_delay", None, None, None),
+    ("spi_release", "enable", "func", "enable time from ``spi_cs_n`` fall", "pin_delay", None, None, None),
     ("reset", "setup", "func", "delay to the reset synchronizers", "bound", None, None, 8.5),
     ("interrupt", "setup", "func", "delay from the register's clock pin", "bound", None, None, 8.5),
     ("interrupt", "setup", "func", "delay from the clk pin", "pin_bound", None, None, 8.5),
@@ -47,12 +50,16 @@ SECTIONS = [
      "Inputs are valid from 2 ns to 13 ns after the edge, so the board gives 12.720 ns of setup and 2 ns "
      "of hold. Outputs must be valid within 12 ns of the edge into 10 pF, and may change at the edge "
      "at the earliest."),
-    ("Host interface", ["spi_in", "spi_out"],
+    ("Host interface", ["spi_in", "spi_out", "spi_release"],
      "SPI runs in mode 0 at 5 MHz (200 ns). ``spi_mosi`` and ``spi_cs_n`` change up to 40% of the period "
      "(80 ns) after the rising edge of ``spi_sclk``, which leaves 120 ns of setup before the next rising "
      "edge. ``spi_miso`` changes on the falling edge and must be valid 80 ns before the next rising edge, "
      "that is within 120 ns of the rising edge before it, into 5 pF. Note that the worst input path can "
-     "end on a falling-edge register, and the worst output path can start at ``spi_cs_n``."),
+     "end on a falling-edge register, and the worst output path can start at ``spi_cs_n``. "
+     "The enable of the ``spi_miso`` pad follows ``spi_cs_n`` without a register. The last two rows give "
+     "the delay from ``spi_cs_n`` at its pin to ``spi_miso`` at its pin through the pad's three-state arcs, "
+     "the longest at the slow corner and the shortest at the fast corner. The disable time ends when the "
+     "pad is off (high impedance), and the enable time when it drives again. They have no requirement."),
     ("Reset and interrupt", ["reset", "interrupt"],
      "``rst_n`` is asserted asynchronously and released through the reset synchronizers, so it needs no "
      "setup or hold to any clock. Its delay to the synchronizers, with their recovery time, is bounded "
@@ -72,6 +79,7 @@ GROUP_PINS = {
     "line_out": "``out_data``, ``out_fp``",
     "spi_in": "``spi_mosi``, ``spi_cs_n``",
     "spi_out": "``spi_miso``",
+    "spi_release": "``spi_miso``",
     "reset": "``rst_n``",
     "interrupt": "``irq_n``",
     "scan_in": "``in_data[30:0]``",
@@ -91,6 +99,13 @@ def number(row, key, path):
         return float(row[key])
     except (KeyError, ValueError):
         fail(f"{path}: no number in '{key}' of {row.get('group')} {row.get('check')}")
+
+
+def session_check(check, short):
+    name, kind = check[1], check[4]
+    if kind == "pin_delay":
+        return f"{name}_{'max' if short == 'slow' else 'min'}"
+    return name
 
 
 def read_sessions(work):
@@ -129,6 +144,10 @@ def figure(check, row, path):
             fail(f"{where} captured at {row['capture_edge']} {row['capture_time']}, not at {clock} rise {edge_time}")
         if abs(abs(number(row, "external", path)) - value) > 1e-4:
             fail(f"{where} output delay {row['external']} ns, the requirement gives {value} ns")
+    elif kind == "pin_delay":
+        if row["start"] != "spi_cs_n" or row["end"] != "spi_miso":
+            fail(f"{where} runs from {row['start']} to {row['end']}")
+        return number(row, "delay", path), None, None, row["end"]
     elif abs(number(row, "bound", path) - value) > 1e-4:
         fail(f"{where} bound {row['bound']} ns, the requirement gives {value} ns")
 
@@ -190,7 +209,9 @@ def main():
     root = Path(__file__).resolve().parent.parent
 
     rows = read_sessions(args.work)
-    expected = {(check[2], corner, check[0], check[1]) for check in CHECKS for corner in CORNERS}
+    # The pin delays are timed both ways in every session, and the sheet takes one side at each corner
+    expected = {(check[2], corner, check[0], name) for check in CHECKS for corner in CORNERS
+                for name in ([f"{check[1]}_max", f"{check[1]}_min"] if check[4] == "pin_delay" else [check[1]])}
     extra = sorted(set(rows) - expected)
     if extra:
         fail(f"rows that the sheet does not know: {extra}")
@@ -202,11 +223,16 @@ def main():
         group, name, mode, parameter, kind = check[:5]
         figures = {}
         for corner, short in CORNERS.items():
-            key = (mode, corner, group, name)
+            key = (mode, corner, group, session_check(check, short))
             if key not in rows:
-                fail(f"no {group} {name} row for {mode} {corner}")
+                fail(f"no {group} {key[3]} row for {mode} {corner}")
             row, path = rows[key]
             figures[short] = figure(check, row, path)
+        if kind == "pin_delay":
+            results[(group, parameter)] = (figures, None, None, None, "slow")
+            print(f"board_timing: {group} {parameter}: slow {figures['slow'][0]:.3f} fast {figures['fast'][0]:.3f}"
+                  ", no requirement")
+            continue
         limit = figures["slow"][1]
         bound = figures["slow"][2]
         margins = {short: (limit - value if bound == "max" else value - limit)
@@ -253,7 +279,7 @@ def main():
                 continue
             figures, limit, bound, margin, worst = results[(group, parameter)]
             pin = figures[worst][3]
-            informative = check[4] == "pin_bound"
+            informative = check[4] in ("pin_bound", "pin_delay")
             body.append([
                 GROUP_PINS[group], parameter, "none" if informative else f"{'<=' if bound == 'max' else '>='} {limit:.3f}",
                 f"{figures['slow'][0]:.3f}", f"{figures['fast'][0]:.3f}", "" if informative else f"{margin:+.3f}",

@@ -93,12 +93,57 @@ proc clock_arrival {pin_name edge} {
   return [sta::time_sta_ui $latest]
 }
 
-proc add_row {group check fields {latency -}} {
+# Return the fields of the path from spi_cs_n through the pad's enable to spi_miso, with its delay
+# from pin to pin, or an error when the path is missing or leaves the pad by another arc
+proc release_path {from_edge to_edge side role} {
+  set text [captured {
+    report_checks -${from_edge}_from [get_ports spi_cs_n] -through [get_pins $::board(enable)] \
+      -${to_edge}_to [get_ports spi_miso] -path_delay $side -format full -fields {input_pins} -digits 4
+  }]
+  if {![string match *Startpoint:* $text]} {
+    error "board timing: no $side path from spi_cs_n $from_edge through $::board(enable) to spi_miso $to_edge"
+  }
+  set fields [path_fields $text]
+  set points {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) ([v^]) (\S+) \((\S+)\)$} $line -> delay time edge pin cell]} {
+      lappend points [list $pin $edge $time $cell]
+    }
+  }
+  lassign [lindex $points 0] first first_edge first_time
+  lassign [lindex $points end] last last_edge last_time
+  set edges {rise ^ fall v}
+  if {$first ne "spi_cs_n" || $first_edge ne [dict get $edges $from_edge]
+      || $last ne "spi_miso" || $last_edge ne [dict get $edges $to_edge]} {
+    error "board timing: $side path runs from $first $first_edge to $last $last_edge\n$text"
+  }
+
+  # Hold the path to the pad's Liberty arc out of its enable
+  set at [lsearch -index 0 -exact $points $::board(enable)]
+  set next [lindex $points [expr {$at + 1}] 0]
+  set enable_edge [lindex $points $at 1]
+  set roles {}
+  set key "[file tail $::board(enable)] $enable_edge"
+  if {[dict exists $::board(arcs) $key]} { set roles [lsort -unique [dict get $::board(arcs) $key]] }
+  if {$at < 0 || $next ne "$::board(pad)/$::board(pad_pin)" || $roles ne [list $role]} {
+    error "board timing: $side path leaves $::board(enable) $enable_edge to $next by '$roles', not by a $role arc\n$text"
+  }
+  dict set fields delay [format %.4f [expr {$last_time - $first_time}]]
+  dict set fields report $text
+  set cells {}
+  foreach point [lrange $points 1 end-1] {
+    dict set cells [file dirname [lindex $point 0]] [lindex $point 3]
+  }
+  dict set fields cells [dict values $cells]
+  return $fields
+}
+
+proc add_row {group check fields {latency -} {delay -}} {
   set row [list $::flat(mode) $::flat(corner) $group $check]
   foreach key {slack arrival external bound launch_edge launch_time capture_edge capture_time start end} {
     lappend row [dict get $fields $key]
   }
-  lappend row $latency
+  lappend row $latency $delay
   lappend ::board(rows) [join $row \t]
   note [format "board %s %s slack %+.4f ns, %s to %s" $group $check [dict get $fields slack] \
     [dict get $fields start] [dict get $fields end]]
@@ -138,8 +183,64 @@ if {$flat(mode) eq "shift"} {
   }
 }
 
+# Release of spi_miso
+# The enable of the spi_miso pad follows spi_cs_n through logic without a register, so its disable and
+# enable times are pin-to-pin delays through the pad's three-state arcs. No clocked check singles them out.
+# Time them from spi_cs_n at its pin, from a driven 1 and a driven 0, and keep the extreme of the two.
+if {$flat(mode) eq "func"} {
+
+  # Find the pad that drives spi_miso and its three-state arcs
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet spi_miso] -filter {direction == tristate}]
+  if {[llength $drivers] != 1} { error "board timing: spi_miso has [llength $drivers] three-state drivers, not one" }
+  set pad_pin [lindex $drivers 0]
+  set pad [$pad_pin instance]
+  set board(pad) [get_full_name $pad]
+  set board(pad_pin) [get_property $pad_pin lib_pin_name]
+  set board(pad_cell) [get_property $pad ref_name]
+  set board(arcs) {}
+  set enables {}
+  foreach arcset [[$pad liberty_cell] timing_arc_sets] {
+    if {[[$arcset to] name] ne $board(pad_pin)} continue
+    set from [[$arcset from] name]
+    foreach arc [$arcset timing_arcs] {
+      dict lappend board(arcs) "$from [$arc from_edge]" [$arcset role]
+    }
+    if {[$arcset role] eq "tristate disable"} { lappend enables $from }
+  }
+  set enables [lsort -unique $enables]
+  if {[llength $enables] != 1} {
+    error "board timing: $board(pad) ($board(pad_cell)) has [llength $enables] pins with a three-state disable arc to $board(pad_pin), not one"
+  }
+  set board(enable) $board(pad)/[lindex $enables 0]
+  note "board spi_miso pad $board(pad) ($board(pad_cell)), enable $board(enable)"
+
+  # Time both ways, longest and shortest
+  set board(release_report) {}
+  foreach {check from_edge role} {disable rise {tristate disable} enable fall {tristate enable}} {
+    foreach side {max min} {
+      set chosen {}
+      foreach to_edge {rise fall} {
+        set fields [release_path $from_edge $to_edge $side $role]
+        append board(release_report) [dict get $fields report]
+        set delay [dict get $fields delay]
+        if {$chosen eq "" || ($side eq "max" ? $delay > [dict get $chosen delay] : $delay < [dict get $chosen delay])} {
+          set chosen $fields
+        }
+      }
+      add_row spi_release ${check}_$side $chosen - [dict get $chosen delay]
+      set counts {}
+      foreach cell [dict get $chosen cells] { dict incr counts $cell }
+      note [format "board spi_release %s %s %.4f ns pin to pin through %s (%s), cells: %s" $check $side \
+        [dict get $chosen delay] $board(enable) $role $counts]
+    }
+  }
+  set report [open $flat(reports)/spi_release.rpt w]
+  puts $report $board(release_report)
+  close $report
+}
+
 set out [open $board(file) w]
-puts $out "mode\tcorner\tgroup\tcheck\tslack\tarrival\texternal\tbound\tlaunch_edge\tlaunch_time\tcapture_edge\tcapture_time\tstart\tend\tlatency"
+puts $out "mode\tcorner\tgroup\tcheck\tslack\tarrival\texternal\tbound\tlaunch_edge\tlaunch_time\tcapture_edge\tcapture_time\tstart\tend\tlatency\tdelay"
 puts $out [join $board(rows) \n]
 close $out
 note "board [llength $board(rows)] rows in $board(file)"

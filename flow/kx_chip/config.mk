@@ -35,6 +35,7 @@ endif
 # Synthesis
 export SYNTH_SCRIPT = $(KX_ROOT)/flow/kx_chip/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_REPEATABLE_BUILD = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8573
 export DONT_USE_CELLS += sg13g2_IOPad*

@@ -7,6 +7,8 @@ The chip ``kx_chip`` is a ring of 96 pads around one instance (``u_core``) of th
 
 Release 1.1 changes only the function of ``out_fp`` (high for both nibbles of column 0) and the ID register's revision field (0x02), by an ECO on the routed 1.0 partition (runs/eco-4.rst). Its partition keeps every pin, pin shape, supply strap and the outline of 1.0, and its views stand in the same places under the flow variant ``eco_1_1`` (``build/flow/results/ihp-sg13g2/kx_core/eco_1_1/views/``), collected with the chip's in ``build/views_1_1`` by ``make release-1.1``. The figures below are those of ``release-1.0``; runs/release-1.1.rst gives those of 1.1. A top that integrated the 1.0 views needs only the new views and GDS.
 
+Release 1.1.1 is the design of 1.1, built by scripts that give the same database on every build. Its partition has another clock tree than that of ``release-1.0``, so its clock arcs, hold margins and the figures below that come from the tree differ slightly (runs/release-1.1.1.rst gives them). The pins, pin shapes, supply straps and outline are those of 1.0. Take the views and GDS of 1.1.1 from ``build/views_1_1`` of its release run.
+
 Integrating the partition
 -------------------------
 

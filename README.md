@@ -4,7 +4,7 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 <img src="runs/kx_chip_route.png" alt="Routed kx_chip" width="140">
 
-The routed chip of run `release-1.0`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of the same run.
+The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of the same run, with the ECO.
 
 ## Releases
 
@@ -12,12 +12,44 @@ The routed chip of run `release-1.0`: pads and partition in grey, bond pads, cor
 |---|---|---|---|---|
 | 1.0 | 7a5537d | first release | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 | 1.1 | c86fc25 | `out_fp` held through both nibbles of column 0, ID revision 0x02, as an ECO on the routed 1.0 partition | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
+| 1.1.1 | aea0e6e | the design of 1.1, built from scripts that give the same database on every build; the ECO places antenna diodes on cleared sites; I/O supply current and `spi_miso` release times checked | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 
-Both releases build from a checkout of this repository. rtl/, tb/, model/, the constraints and the flow scripts are those of 1.0, so `make signoff` rebuilds and signs off release 1.0 as before. Release 1.1 is the same 1.0 database with the ECO applied: eco/kx_1_1.patch changes a copy of the RTL, bench and reset simulation (build/eco/source), eco/kx_core_1_1.tcl makes the same change in the routed partition, and signoff/kx_core_eco.toml and kx_chip_eco.toml sign it off against the patched RTL (runs/eco-4.rst).
+rtl/, tb/ and model/ are those of 1.0, and eco/ holds the change of 1.1: eco/kx_1_1.patch changes a copy of the RTL, bench and reset simulation (build/eco/source), eco/kx_core_1_1.tcl makes the same change in the routed partition, and signoff/kx_core_eco.toml and kx_chip_eco.toml sign it off against the patched RTL (runs/eco-4.rst). `make signoff` builds and signs off the 1.0 design, and `make release-1.1` builds the same 1.0 database and applies the ECO to it.
+
+The scripts of 1.0 and 1.1 built databases that differed from build to build, from the clock tree on (runs/repeat-1.rst), so their figures below hold for the builds that gave them. Release 1.1.1 fixed the scripts. Two clean builds of aea0e6e, side by side in separate checkouts, gave the same database at every stage, and so did two builds of 93c7cf8 before them (runs/repeat-2.rst). A build of the present scripts gives the 1.0 design another clock tree than the release run of 7a5537d did, and its figures are given beside those of 1.0.
+
+## Release 1.1.1
+
+Release 1.1.1 is commit aea0e6e. It has the RTL, the ECO and the pins of 1.1, and ID revision 0x02. `make release-1.1 KX_RUN=release-1.1.1` on a clean checkout of it, with an empty build folder, is its release run (runs/release-1.1.1.rst, 137 minutes on 8 threads), and every figure in the table below comes from that run. `make signoff KX_RUN=signoff-9` ran beside it on a second clean checkout, and the 1.0 bases of the two builds are the same file at every stage. The ECO added 4 cells for the change, 11 hold buffers and one antenna diode, in the places of 82 decap and filler cells (runs/eco-5.rst). `kx_core_eco` is signed off: it gave SIGNOFF PASS with its frozen table and goals, and `signoff run --release` on the run's build passed as well (31 checks). `kx_chip_eco` is not signed off. Its one open item is the mutant draw, 25 of 30 in this run where the bar is 26 (see Open items), and every other check passed. Every one of the project's own checks passed, the new I/O supply check included.
+
+### Targets and measured results of release 1.1.1
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0 | `kx_core` +0.271 ns func, +3.274 ns shift; flat over both levels +0.271 ns func, +2.640 ns shift | `release-1.1.1` |
+| hold, every corner, 0.05 ns uncertainty | slack >= 0 | `kx_core` +0.073 ns (fast corner); flat +0.073 ns in both modes; the ECO's goal is +0.05 ns | `release-1.1.1` |
+| line inputs | 2 to 13 ns after `line_clk` at the pad | setup margin +10.065 ns, hold margin +2.124 ns at the package pins (doc/board_timing.rst) | `release-1.1.1` |
+| line outputs | valid within 12 ns into 10 pF | 8.701 ns at the slow corner, at least 2.361 ns at the fast corner | `release-1.1.1` |
+| SPI | mode 0, 40% of the period in and out | margins of at least +2.744 ns (input hold), +11.804 ns on input setup; `spi_miso` off 8.382 ns (slow) and 2.912 ns (fast) after `spi_cs_n` rises | `release-1.1.1` |
+| throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports, on the patched RTL and on both levels' netlists | `release-1.1.1` (bench, gatesim) |
+| chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks; `out_fp` high for both nibbles of column 0 | `release-1.1.1` |
+| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | `release-1.1.1` |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.971 ns at the slow corner | `release-1.1.1` |
+| size | about 30,000 cells (estimate) | 18,242 synthesized cells (patched RTL); 24,635 placed with tree, repair, scan and the ECO | `release-1.1.1` |
+| outline, pads, layers | as release 1.0 | unchanged: frozen ports, pins, pin order and outline of `kx_core`; the top's netlist, placement and base layers; no signal wire above Metal5 | `release-1.1.1` |
+| scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the ECO's netlist | `release-1.1.1` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.080% (0.954 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `release-1.1.1` |
+| DC electromigration | supply pads and ring within the technology's limits | core grids: worst segment 31.6% of its limit (a TopVia2 cut), supply pads up to 18.6 mA; I/O supply: 28.6 mA in all at the fast corner, a single IOVSS pad 12.5% of its metal's limit, the ring 0.9%, the whole current through one pad 24.6% | `release-1.1.1` (`make em-check`) |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `release-1.1.1` |
+| seal ring and fill | in the GDS | as 1.0; the ECO's gaps refilled with 72 decap and filler cells and the partition's metal fill drawn again | `release-1.1.1` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `release-1.1.1` |
+| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-1.1.1` |
+| ECO goals | cells added at most 40, removed 0, nets rerouted at most 150, setup and hold at least 0.05 ns | `kx_core` 15, 0, 84, +0.271 ns, +0.073 ns; `kx_chip` 0, 0, 0 | `release-1.1.1` |
+| repeatable build | | two clean builds side by side give the same 1.0 base at every stage (md5 of each database; GDS and SPEF without their dates) | `release-1.1.1`, `signoff-9` |
 
 ## Release 1.1
 
-Release 1.1 is commit c86fc25. `make release-1.1 KX_RUN=release-1.1` on a clean checkout of it, with an empty build folder, is its release run (runs/release-1.1.rst, 119 minutes on 8 threads), and every figure in the table below comes from that run. The ECO added 4 cells for the change and 10 hold buffers to the routed 1.0 partition, in the places of 32 decap and filler cells; it touches the base layers, since the partition has no spare cells (runs/eco-4.rst). `kx_core_eco` is signed off: it gave SIGNOFF PASS with its frozen table and goals, and `signoff run --release` on the run's build passed as well (31 checks). `kx_chip_eco` is not signed off. Its one open item is the mutant draw, 24 of 30 in this run where the bar is 26 (see Open items), and every other check passed, the frozen top, the kit's DRC and LVS and the levels check included. Every one of the project's own checks passed on the ECO's layout and the patched RTL.
+Release 1.1 is commit c86fc25, and its figures below stay as they were measured. Its base came from the 1.0 scripts, which built another database on each clean build, and a second clean build of it stopped in the ECO on an antenna diode (runs/eco-5.rst). `make release-1.1 KX_RUN=release-1.1` on a clean checkout of it, with an empty build folder, is its release run (runs/release-1.1.rst, 119 minutes on 8 threads), and every figure in the table below comes from that run. The ECO added 4 cells for the change and 10 hold buffers to the routed 1.0 partition, in the places of 32 decap and filler cells; it touches the base layers, since the partition has no spare cells (runs/eco-4.rst). `kx_core_eco` is signed off: it gave SIGNOFF PASS with its frozen table and goals, and `signoff run --release` on the run's build passed as well (31 checks). `kx_chip_eco` is not signed off. Its one open item is the mutant draw, 24 of 30 in this run where the bar is 26 (see Open items), and every other check passed, the frozen top, the kit's DRC and LVS and the levels check included. Every one of the project's own checks passed on the ECO's layout and the patched RTL.
 
 ### Targets and measured results of release 1.1
 
@@ -45,9 +77,9 @@ Release 1.1 is commit c86fc25. `make release-1.1 KX_RUN=release-1.1` on a clean 
 
 ## Release 1.0
 
-Release 1.0 is commit 7a5537d, and its figures below stay as they were measured. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS, and `signoff run --release` on the release run's partition passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
+Release 1.0 is commit 7a5537d, and its figures below stay as they were measured. Its scripts built another database on each clean build (runs/repeat-1.rst), so a build of 7a5537d may not repeat them. `make signoff KX_RUN=release-1.0` on a clean checkout of it, with an empty build folder, is the release run (runs/release-1.rst), and every figure below comes from that run. `kx_core` is signed off: it gave SIGNOFF PASS, and `signoff run --release` on the release run's partition passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, which catches 25 of 30 where the bar is 26 (see Open items), so `signoff run --release` cannot pass at the top. Every other check of both levels passed, the kit's DRC, density and antenna rules and LVS included, and so did every one of the project's own checks.
 
-The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/signoff-7.rst), the same design and flow. The release run agrees with it in every verdict, and its figures differ within the spread that a clean build shows from run to run (runs/release-1.rst compares them). The 1.0 board timing sheet is doc/board_timing.rst as of 7a5537d; the file now holds that of release 1.1.
+The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/signoff-7.rst), the same design and flow. The release run agrees with it in every verdict, and its figures differ within the spread that a clean build shows from run to run (runs/release-1.rst compares them). The 1.0 board timing sheet is doc/board_timing.rst as of 7a5537d, and that of 1.1 as of e7fad7a; the file now holds that of release 1.1.1.
 
 ### Targets and measured results of release 1.0
 
@@ -77,6 +109,21 @@ The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/
 | mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `release-1.0` |
 | coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-1.0` |
 
+### The 1.0 design built by the present scripts
+
+`make signoff` at aea0e6e builds the 1.0 design with the fixed scripts. Its clock tree differs from that of the 1.0 release run, so its figures differ from those above. The run `signoff-9` (runs/release-1.1.1.rst) gave these, where they differ from 1.0's. Every other target of the table above was met as in 1.0.
+
+| target | measured in `signoff-9` | measured in `release-1.0` |
+|---|---|---|
+| verdicts | `kx_core` SIGNOFF PASS; `kx_chip` SIGNOFF OPEN on its mutant draw (24 of 30) | the same (25 of 30) |
+| setup, slow corner | `kx_core` +0.271 ns func, +3.274 ns shift; flat +0.271 ns func, +2.640 ns shift | +0.262, +3.319; flat +0.262, +2.653 |
+| hold, fast corner | `kx_core` +0.019 ns; flat +0.019 ns in both modes | +0.032; flat +0.032 |
+| line inputs, outputs | setup margin +10.064 ns, hold margin +2.124 ns; outputs valid in 8.701 ns, at least 2.352 ns | +10.093, +2.129; 8.607, 2.360 |
+| fabric latency | 7 cycles for every bank pair, worst hop slack +0.971 ns | +0.978 |
+| size | 24,619 placed cells | 24,633 |
+| static IR drop | `kx_core` 0.080% (0.954 mV), `kx_chip` 0.393% | 0.083%, 0.393% |
+| I/O supply current | 28.6 mA in all at the fast corner, the whole current through one IOVSS pad 24.6% of its metal's limit | not analysed |
+
 ## RTL freeze
 
 RTL freeze is declared at the commit that adds this section. From here on, an RTL change needs a reason from a report, a review or a failing test, stated in its commit message. The last change before the freeze moved `irq_n` to a 16 mA pad, since the 4 mA pad missed the interrupt's 8.5 ns bound into 5 pF by 1.5 ns (runs/chip-2.rst).
@@ -104,11 +151,11 @@ which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,desi
 
     make signoff KX_RUN=name
 
-rebuilds both levels of release 1.0 from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 90 minutes on 8 threads, most of it in detailed routing and the two DRC runs.
+rebuilds both levels of the 1.0 design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 110 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
 
     make release-1.1 KX_RUN=name
 
-builds the 1.0 database the same way, applies the ECO of release 1.1 (`make eco-synth`, `eco-core`, `eco-chip`), runs the sign-off of `signoff/kx_core_eco.toml` and `signoff/kx_chip_eco.toml`, the project's own checks on the ECO's layout and the patched RTL (`make eco-layout-checks`, `eco-signoff-checks`), and writes the views of 1.1 to build/views_1_1 with the pad list and the board timing sheet. It takes about 120 minutes on 8 threads. Other targets:
+builds the 1.0 database the same way, applies the ECO of release 1.1 (`make eco-synth`, `eco-core`, `eco-chip`), runs the sign-off of `signoff/kx_core_eco.toml` and `signoff/kx_chip_eco.toml`, the project's own checks on the ECO's layout and the patched RTL (`make eco-layout-checks`, `eco-signoff-checks`), and writes the views of 1.1 to build/views_1_1 with the pad list and the board timing sheet. It takes about 137 minutes beside another build. Other targets:
 
 | target | what it does |
 |---|---|
@@ -124,6 +171,7 @@ builds the 1.0 database the same way, applies the ECO of release 1.1 (`make eco-
 | `make eco` | the routed ECO of the partition, as the flow variant `eco` (runs/eco-2.rst, eco-3.rst) |
 | `make eco-source`, `eco-synth` | the 1.1 copy of the RTL, bench and reset simulation in build/eco/source; its synthesis, for `equiv` |
 | `make eco-core`, `eco-chip` | the 1.1 ECO on the routed 1.0 partition (flow variant `eco_1_1`); the top's GDS merged again with it |
+| `make compare-builds OTHER=folder` | every stage's database of this build's 1.0 base and top against another build folder, with GDS and SPEF compared without their dates (runs/repeat-2.rst) |
 | `make plane-search` | every state of one slot under connects and disconnects, and the planes the route search picks (about 5 minutes) |
 
 The project's own checks, each shown failing on bad inputs in runs/checks-1.rst to checks-3.rst and the records named:
@@ -134,7 +182,7 @@ The project's own checks, each shown failing on bad inputs in runs/checks-1.rst 
 | `make reset-sim` | four-state simulation of the chip's RTL in Icarus: no control output unknown after reset |
 | `make latency-note` | connection-to-write latency and hop slack of every bank pair on the routed partition |
 | `make flat-timing` | both levels' sign-off netlists and SPEF, every mode at every corner, in OpenSTA (runs/flat-1.rst) |
-| `make em-check` | DC current of every supply segment, pad and ring side against the technology LEF's limits |
+| `make em-check` | DC current of every supply segment, pad and ring side against the technology LEF's limits, and of each I/O supply pad and the pad ring from the outputs' loads and rates (scripts/io_supply.py) |
 | `make chip-layers` | no signal wire of the top above Metal5 |
 | `make check-floorplan` | the placed partition against the floorplan and scan rules (in CI) |
 
@@ -172,14 +220,14 @@ For release 1.1, `make eco-views` (the last step of `make release-1.1`) writes t
 
 ## Open items
 
-`kx_core` is signed off in both releases. One item stands in signoff/pending for each top configuration, and it keeps the chip from sign-off in both:
+`kx_core` is signed off in every release. One item stands in signoff/pending for each top configuration, and it keeps the chip from sign-off in every release:
 
-- The chip's mutant draw catches 24 or 25 of 30 where the bar is 85%, that is 26. The command proves mutant 32 equivalent in about 14 s of its 20 s CPU bound on a quiet machine; on a loaded one the proof stops undecided and 32 counts as a survivor, so the draw depends on the machine (25 in `release-1.0`, 24 on the patched RTL in this build's trial, 24 in `release-1.1`). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The five that survive change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), and an extra read in an ingress bank's write cycle whose data the fabric never samples (26). The command's own proofs settle none of them: for 0, 5, 9 and 29 they stop undecided at their bound of 8 time frames, and for 26 they find the mutant unequal at the ingress bank's pins in the second frame, where the extra read shows. signoff/pending gives the reason for each. The ECO of 1.1 leaves these lines as they are.
+- The chip's mutant draw catches 24 or 25 of 30 where the bar is 85%, that is 26. The command proves mutant 32 equivalent in about 14 s of its 20 s CPU bound on a quiet machine; on a loaded one the proof stops undecided and 32 counts as a survivor, so the draw depends on the machine (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The five that survive change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), and an extra read in an ingress bank's write cycle whose data the fabric never samples (26). The command's own proofs settle none of them: for 0, 5, 9 and 29 they stop undecided at their bound of 8 time frames, and for 26 they find the mutant unequal at the ingress bank's pins in the second frame, where the extra read shows. signoff/pending gives the reason for each. The ECO of 1.1 leaves these lines as they are.
 
 The partition's draw passes at 26 of 30, exactly its bar. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
 
-Clean builds of the same commit do not repeat. The clock tree step is the first that differs, because flow/kx_core/clock.tcl gathers each SRAM's capture registers in the order of their heap addresses and takes the first of two leaves with equal counts (runs/repeat-1.rst). Three clean builds gave `kx_core` setup of +0.492, +0.262 and +0.136 ns, and hold of +0.034 to +0.015 ns at the fast corner. The 1.0 scripts stay frozen in release 1.1, so the fix goes into the next base revision: sort the capture registers by instance name, and break a tie between leaves by leaf name. Release 1.1's ECO repairs hold on whatever base it is given, to 0.07 ns on its own extraction.
+Clean builds of 1.0 and 1.1 did not repeat, from the clock tree on (runs/repeat-1.rst). The scripts of 1.1.1 fix that: `clock.tcl` orders an SRAM's capture registers and tied leaves by name, the repairs that follow pin access run on one thread, and the thread count is fixed (runs/repeat-2.rst). The figures of 1.0 and 1.1 above stay as their release runs measured them.
 
 The bench of release 1.1 compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench in tb/ is unchanged and allows a window of 1 to 16 `clk` edges for a write to take effect.
 
-Noticed and not changed: the interface gives the `spi_miso` disable time as the delay of a path without a register, but no figure in nanoseconds, which only flat timing from `spi_cs_n` through the pad's disable arc would give; the board timing sheet has no such row. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.
+Noticed and not changed: the `spi_miso` disable and enable times have no requirement, and eight hold delay cells on the path from `spi_cs_n` make up about 5 ns of the 8.4 ns disable time at the slow corner. The I/O supply check takes the pads' metal widths as measured once in the kit's layout, and leaves peak currents, simultaneous switching, bond wires and the package out. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.

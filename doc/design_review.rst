@@ -87,3 +87,70 @@ The architecture was reviewed before design work, from the requirements and the 
      - medium
      - A parity failure blocks every egress write of that slot (a corrupted input column or switch state can misroute a byte to another slice's output), records the slot and raises the interrupt. A scan that reads such a word ends with PARITY and writes nothing.
      - ``test=parity``: parity injected through CTRL.PARITY_INJECT into an occupied slot, whose older connection must then stop, and into each slice alone, after which a scan must end with PARITY.
+
+Revision 2.0
+------------
+
+The plan of revision 2.0 (the revision field in metal, the spare cells and the margins of the base) was reviewed from the requirements and the plan alone, before the RTL and the flow changed. The reviewer worked each case with the kit's Liberty and LEF and two small timing runs of kit cells, and did not place or time the design. The plan in the specification, the interface and the floorplan note is the one with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The reach derivation counted only wire, at 6.8 ps/fF. Timed at the slow corner with the sign-off derates, an a21o or nor2b built from spares 150 um away costs 0.71 to 0.76 ns of setup slack (the spare gates alone 0.19 to 0.26 ns, and the spare nor2_1 and a21oi_1 rise at 9.1 ps/fF), so a path at +0.53 ns ends at -0.18 to -0.23 ns, against the claim that 0.42 ns at most is spent.
+     - high
+     - The derivation now counts the spare gates and the rising edge, about 0.8 ns at the edge of reach, and requires a path to keep 0.9 ns for a fix to close there. The reach stays 150 um, since the spare gates alone take a quarter of the cost.
+     - The count of ``clk`` endpoints below 0.9 ns, from the release run's final database (runs/release-2.0.rst).
+   * - V2
+     - The only setup margin that 2.0 guarantees is the +0.10 ns goal, and the share of paths above the fix cost came from ``signoff-9``. A 2.0 path at +0.30 ns meets the goal and fails a fix at the edge of reach.
+     - high
+     - None in the goal: the requirement sets +0.10 ns, and a path of the critical hops can't keep 0.9 ns. The floorplan note states that a fix closes only on paths that keep its cost, and the release record counts them for 2.0.
+     - runs/release-2.0.rst, as for V1.
+   * - V3
+     - The spare flops are clocked by ``clk`` outside the pair gates, but the plan offered them to the domain a fix joins. A new state bit in ``kx_line_tx`` (``line_clk``), the SPI shifter or a pair-gated controller would be an unsynchronized crossing or an unbalanced leaf.
+     - medium
+     - The plan now limits the spare flops to ``clk`` outside the pair gates, and states that a new register in another domain needs base layers. A flop on each other clock in every group would add 143 sinks to each tree.
+     - ``make check-floorplan``: every spare clock pin reaches ``clk``.
+   * - V4
+     - A used spare flop was to take its reset from the domain's ``kx_reset_sync``, which carries ``rst_n`` alone, so a new bit in the core datapath would survive CTRL.CORE_RESET.
+     - medium
+     - A fix joins the reset pin to the reset net of the registers beside it, which carries the soft resets and the test-mode bypass as theirs does.
+     - The rule of the fix, in the floorplan note. A fix is checked by the bench's ``test=reset_core`` and ``test=reset_line`` runs on its netlist.
+   * - V5
+     - The 1.1 logic built as the plan describes needs one a21oi, two nor2 and three inverters, and a group held two inverters.
+     - low
+     - A group holds three inverters.
+     - ``make check-floorplan``: the cells of every group.
+   * - V6
+     - A metal fix can't add an antenna diode, and a spare delay cell's input allows about 109 um of Metal2 before its driver joins. A 177 um leg routed on Metal2 breaks the rule.
+     - low
+     - A fix keeps the wire at a spare input short on Metal1 to Metal3 and carries longer runs on Metal4 or Metal5, and its route is checked by ``check_antennas``.
+     - The rule of the fix, in the floorplan note. No fix has been made on 2.0.
+   * - V7
+     - The specification tied the spare flops' resets low in every mode, a fix rejoins them, and the interface's test mode took every asynchronous reset from ``rst_n`` with no exception.
+     - low
+     - Both documents now state the exception for unused spare flops and that a used one follows the registers beside it.
+     - ``make scan-sim`` on the release netlist shifts every chain, which holds no spare flop.
+   * - V8
+     - The group was described as one row, as two halves, and as placed where a whole group fits, and the rows beside the connection banks (about 43 um) hold no whole group, so the reach bound of d + 27 um did not hold for split halves.
+     - low
+     - The floorplan note now describes the placement as the script does it, measures reach to a group's centre, and bounds the spread of a group's cells (43 um), which the check reports.
+     - ``make check-floorplan``: sampled row sites against group centres, and the farthest cell from its centre.
+   * - V9
+     - The spare share was given on the geometric row area, and the outline section's 22.3% on another basis.
+     - low
+     - The share names its basis, the 1.718 mm2 of rows that the floorplan cuts.
+     - The floorplan note.
+   * - V10
+     - The ID reset value 0x4B58_0r0n leaves one hex digit for the eight-bit revision.
+     - low
+     - The template is 0x4B58_rr0n.
+     - The interface's register table.
+
+The reviewer also found no fault in these cases: the group's widths, counts and tie fanout, the wire figures of the derivation, a tie-fed spare flop in timing (no unconstrained endpoint), the flip of a revision bit by a short Via1 and Metal2 jumper, routing around an SRAM within reach, and the hold of a 1.1-sized fix, which is buildable from delay cells up to about 420 um away, where a delay cell still meets the SRAM input's slew limit. Two questions needed the RTL and flow, which the review did not read: synthesis keeps the unloaded tie cell of each revision pair (the RTL marks both ``keep``), and no tie repair runs before the pairs are dont_touch (the floorplan's setup marks them before dead logic removal and tie repair, and ``make check-floorplan`` reads the value back).

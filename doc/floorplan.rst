@@ -34,6 +34,48 @@ No partition pin faces an SRAM edge, since the SRAMs block Metal1 to Metal4. Pin
 
 The project's floorplan check (scripts/check_floorplan.tcl, run in CI) holds the placed partition to these rules: utilization, halos and channel widths, macro orientation, pin edges and order against the pad table, no pin in front of an SRAM, scan chains and routing layers.
 
+Spare cells
+-----------
+
+A metal fix can use only cells that are already in the rows, so the partition carries groups of spare cells over all its standard-cell rows. Every group holds the same cells:
+
+========================  =====  ============================================================
+cell                      count  use in a fix
+========================  =====  ============================================================
+sg13g2_nand2_1            2      AND and OR terms, with an inverter where needed
+sg13g2_nor2_1             2      AND and OR terms
+sg13g2_a21oi_1            1      a next-state term with an enable (1.1 used an a21o)
+sg13g2_inv_1              3      polarity, and with a21oi or nor2 the non-inverting forms
+sg13g2_mux2_1             1      a select
+sg13g2_buf_2              1      drives the longer leg of a fix
+sg13g2_dlygate4sd3_1      2      hold delay, the cell of the flow's hold repair
+sg13g2_sdfrbpq_1          1      a missing state bit, the design's own flip-flop
+sg13g2_tielo              4      ties the 24 inputs, at most 8 each (the library's fanout limit)
+========================  =====  ============================================================
+
+A group is placed as two halves of 27.36 um each, the flip-flop and delay cells with one tie and the logic gates with three ties, so that it also fits the rows of about 43 um beside the connection banks. Where the row allows, the halves stand side by side, 54.72 um of one row (207 um2), and otherwise the second half takes the free span nearest the end of the first. The kinds follow the logic that a fix of this design is likely to touch: the 1.1 change was a register's next-state term in ``kx_line_tx`` (an a21o, built here from a21oi and an inverter) and a term of the register read mux in ``kx_regs`` (a nor2b and an or2, each a nor2 with an inverter), and its base needed hold delay cells at the bank inputs. The logic of a fix of that size (one a21oi, two nor2 and three inverters) fits one group, and a fix that needs more takes cells from the next groups.
+
+The spacing comes from the setup slack that a fix takes at the core clock. A fix runs a wire from the gate that it changes to a spare and back, and adds the spare gates themselves. Reach is measured from a site to the centre of a group (the mean of its two halves' centres), and no spare cell lies more than 43 um from its group's centre (``make check-floorplan`` reports the figure). For a group at a Manhattan distance d, the fix therefore adds at most 2(d + 43 um) of wire. At the slow corner a wire costs 0.173 fF/um (the platform's signal estimate), which the spare nor2_1 and a21oi_1 drive at up to 9.1 ps/fF on a rising edge, the spare buf_2 at 2.2 ps/fF. Timed with the sign-off derates and uncertainty, a term built from a spare a21oi and inverter, or from a nor2 and inverter, with legs of 177 um costs 0.71 to 0.76 ns of setup slack, of which 0.19 to 0.26 ns is the spare gates alone. With d = 150 um a fix thus costs up to about 0.8 ns, and it closes on a path that keeps more than 0.9 ns with the base's margin of 0.10 ns. All but 3 of the 5,295 ``clk`` endpoints of ``signoff-9`` keep more than 0.9 ns (its final database, extracted as the flow does), and the 3 are write data and addresses of the connection banks, on the SRAM hop that leaves about 1 ns, where no metal fix can add a gate at any distance. The release record gives the same count for the 2.0 base. A shorter reach buys little: the spare gates alone take a quarter of the cost, and halving d doubles the number of groups. Every standard-cell site of the partition must therefore have the centre of a spare group within 150 um.
+
+The groups stand on a checkerboard: rows of groups 150 um apart, with groups 300 um apart in each row and every second row shifted by 150 um, which puts every point of the plane within 150 um of a lattice point. The lattice runs one step past the core on every side, and its points are clipped to the core. ``flow/kx_core/spares.tcl`` places the groups at the end of the floorplan stage, after the power grid and before global placement. It reads the rows (cut under each SRAM and its halo) and the placed instances. For each lattice point it finds the nearest free span of a row that holds a whole group, and drops the point if a group's centre already lies within 75 um of that place. Otherwise the first half is placed at the nearest free span to the point and the second half beside it. Last, the script samples every row every 10 um, in order of height and then of x, and for the first site that is farther than 150 um from every group's centre it adds a group half a reach above and to the right of it (or at the site, where that would not serve it). The order is that of the lattice and the rows, so every build places the same groups. On the floorplan of 2.0 this gives 143 groups, 94 from the lattice and 49 added for reach: 2,431 cells (1,859 logic cells and 572 ties) of 29,578 um2, 1.7% of the 1.718 mm2 of rows that the floorplan cuts.
+
+The spare cells are named ``spare_G_KIND_K`` (group G), their tie nets ``spare_G_low_K``. Each input is tied to one of the group's sg13g2_tielo cells, and each output is left open. Every spare is placed FIXED, and every spare other than the flip-flop and every tie net is set dont_touch, so that no repair resizes, buffers, moves or removes them and no legalization moves them. The flip-flop is clocked by ``clk`` and the tree builder gives it a leaf like any register, so that a fix that needs a register finds it clocked on a balanced leaf, which no metal change could give. The tree builder must edit the clock net of every sink, so the flip-flop is not dont_touch, and it is kept by its fixed place and because no timing path passes it (its D is tied and its Q is open). Its reset pin is tied low, which holds it at 0, and its scan pins are tied low. Scan stitching leaves the spares out (``flow/lib/scan.tcl``), because a chain through a cell that a fix may take would break when the fix is made. Decap and fill cells go in the gaps around the groups and never replace them.
+
+A metal fix takes the spares nearest the gates that it changes. It cuts a spare input from its tie in Metal1 or Metal2, joins the inputs and the output to the logic with new wires and vias, and leaves the base layers, and with them every cell, as they are. A fix cannot add an antenna diode, so it keeps the wire that reaches a spare input on Metal1 to Metal3 short (a delay cell's input allows about 100 um of Metal2 before its driver joins) and carries a longer run on Metal4 or Metal5, dropping to the input at its end. The fix's route is checked by ``check_antennas`` as the base is. A fix that uses the flip-flop joins D and Q, and moves its reset pin from the tie to the reset net of the registers beside it, so that the new bit follows the same soft resets and, under ``test_mode``, the same bypass to ``rst_n``.
+
+The spare flip-flops are clocked by ``clk`` outside the pair clock gates, which serves the registers, the timing, the route search, the connection controllers and the fabric. A fix that needs a new register in the ``line_clk`` or ``spi_sclk`` domain, or behind a pair clock gate, cannot be made in metal: a spare flop on each of those clocks in every group would add 143 sinks to each tree for a few hundred registers, and a flop taken from ``clk`` would make an unsynchronized crossing. Such a fix needs base layers. A fix without a new register (as 1.1's was, in ``kx_line_tx``) can use the spare gates in any domain. The spares count in neither the size target nor the synthesized cell figure: the README gives them separately.
+
+The eight tie pairs of the revision field (``u_regs/u_revision``) are placed by the same script, side by side in one row at the free span nearest the centre of the core, fixed and dont_touch. The flow marks them dont_touch before the floorplan's dead logic removal and tie repair, which would remove the unloaded cell of each pair and replace the loaded one by a tie beside its load. Their outputs join the register read mux of ``kx_regs`` through ordinary signal wires, which stay constant.
+
+``make check-floorplan`` checks the spares on every database from the floorplan on: the cells of every group, that every cell is fixed, supplied, and (but for the flip-flop) dont_touch, that every tie net is dont_touch and ties at most 8 inputs, that every spare input but the clock is on a tie net of its own group and every output open, that every spare clock reaches ``clk``, that every sampled row site is within 150 um of a group's centre, and that the revision pairs are whole, side by side, fixed and read the value that ``kx_revision`` has in the RTL. Scan stitching and the floorplan's scan rules leave the spare flops out by name.
+
+Timing margins of the base
+--------------------------
+
+Sign-off asks for setup and hold slack of at least zero, with the 0.26 ns and 0.05 ns clock uncertainties. A metal fix can add hold delay only where a spare delay cell lies, and its wires take some setup, so the base flow leaves margins of its own on the routed, extracted partition: at least +0.05 ns of hold slack in both modes at every corner, and at least +0.10 ns of setup slack at the slow corner in ``func``. Both are goals of the partition's sign-off (``hold_slack_ns``, ``setup_slack_ns``).
+
+The flow repairs hold three times: after the clock tree and after global routing, on estimated wires with HOLD_SLACK_MARGIN, and last on the extracted routed partition (``flow/kx_core/route_eco.tcl``), after which only the repaired nets and antenna diodes are routed again. In ``signoff-9`` the last repair ended at +0.054 ns in its own view, while sign-off read +0.019 ns (``u_egress_bank_0/u_macro/A_DIN[6]`` at the fast corner). The flow's extraction of that final database gives the same +0.02 ns, so the loss comes from the routing after the repair and not from the extraction model: the repaired nets are estimated, not extracted, when the repair judges them. The last repair therefore uses a hold margin of 0.12 ns, which leaves about 0.085 ns after the same loss, and a setup margin of 0.15 ns. The binding hold paths are the write data and controls of the egress banks, whose 0.275 ns hold time at the fast corner is the largest of the design and whose setup slack is several nanoseconds, so hold delay there costs no setup. The typical corner is not repaired by the flow. Its hold slack follows the fast corner's (+0.056 ns against +0.019 ns in ``signoff-9``), and the sign-off goal checks it.
+
 Timing budget of the hops
 -------------------------
 

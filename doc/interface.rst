@@ -41,9 +41,10 @@ revision  release  ``out_fp``
 ========  =======  ===================================================================
 0x01      1.0      high for one line clock, together with the high nibble of column 0
 0x02      1.1      high for two line clocks, together with both nibbles of column 0
+0x03      2.0      high for two line clocks, together with both nibbles of column 0
 ========  =======  ===================================================================
 
-In both revisions the pulse rises with the high nibble and trails ``in_fp`` by two rows (1,080 line clocks) plus a fixed delay of 24 line clocks at most, whatever the connection map. ``out_fp`` is low in every other line clock. Revision 0x02 holds the pulse through the whole byte because a downstream framer may sample it once per byte, on the edge of either nibble. A reset that takes effect between the two nibbles ends the pulse after one line clock.
+In every revision the pulse rises with the high nibble and trails ``in_fp`` by two rows (1,080 line clocks) plus a fixed delay of 24 line clocks at most, whatever the connection map. ``out_fp`` is low in every other line clock. Revisions 0x02 and later hold the pulse through the whole byte because a downstream framer may sample it once per byte, on the edge of either nibble. A reset that takes effect between the two nibbles ends the pulse after one line clock.
 
 On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
 
@@ -114,9 +115,10 @@ All registers are 32 bits. Unused bits read 0, and addresses that are not listed
 =======  ============  ======  ===========  =====================================================
 addr     name          access  reset        content
 =======  ============  ======  ===========  =====================================================
-0x00     ID            R       0x4B58_0r0n  bits 31:16 0x4B58, bits 15:8 revision (r),
-                                            0x01 in release 1.0 and 0x02 in release 1.1,
-                                            bits 3:0 PATH_UNITS (n)
+0x00     ID            R       0x4B58_rr0n  bits 31:16 0x4B58, bits 15:8 revision (rr),
+                                            0x01 in release 1.0, 0x02 in releases 1.1 and
+                                            1.1.1, 0x03 in release 2.0, one more for each
+                                            metal fix of 2.0; bits 3:0 PATH_UNITS (n)
 0x01     CTRL          RW      0            control
 0x02     PORT_EN       RW      0            bit k enables port k (ingress and egress)
 0x03     STATUS        R/W1C   see below    status; writing 1 clears a sticky bit
@@ -281,6 +283,6 @@ No port accepts a transfer while the logic behind it is in reset or initializing
 Test mode
 ---------
 
-With ``test_mode`` at 1, every asynchronous reset is taken straight from ``rst_n``, every clock gate is open, and ``out_data[k]`` shows the end of scan chain k, whose input is ``in_data[k]``. ``out_data[31]`` drives 0. With ``scan_en`` at 1 the chains shift on every rising clock edge. Hold ``rst_n`` high while shifting.
+With ``test_mode`` at 1, every asynchronous reset is taken straight from ``rst_n`` (the unused spare flip-flops, which are in no chain, stay in reset), every clock gate is open, and ``out_data[k]`` shows the end of scan chain k, whose input is ``in_data[k]``. ``out_data[31]`` drives 0. With ``scan_en`` at 1 the chains shift on every rising clock edge. Hold ``rst_n`` high while shifting.
 
 The chip has 31 chains, on ``in_data[0]`` to ``in_data[30]`` and ``out_data[0]`` to ``out_data[30]``, each in one clock domain, and shifts at up to 20 MHz with ``clk``, ``line_clk`` and ``spi_sclk`` driven from the same tester edge. Change every input 4 to 10 ns after the shift edge and strobe every output 10 ns before the next one. The inputs must hold past the clock's insertion delay, and a chain that ends on a falling-edge register launches its last bit in the middle of the cycle.

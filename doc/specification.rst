@@ -229,7 +229,7 @@ Line side
 
 The receive FIFO has 4 entries of 65 bits and Gray-coded pointers. The core takes entries as they arrive. After a reset of either side it discards every entry until its own initialization has ended, and then every entry up to the first frame flag (the ingress stream is then locked). It counts columns from the frame flag that locked the stream, writes TU-12 columns 18 to 269 into the ingress banks and discards columns 0 to 17. A later frame flag only checks the alignment and never restarts the count, so a stray frame pulse sets ALIGN but does not move the columns. A frame whose pulse is missing is counted on from row 8 to row 0 by the receiver's own count, which also sets the frame flag of its column 0.
 
-In every core row after alignment, ``kx_timing`` reads out column c of the egress banks at row cycle 6c+2 and sends one entry per column to ``kx_line_tx`` through the transmit FIFO (4 entries of 65 bits, Gray pointers). Columns 0 to 17 carry 0x00. The frame flag is set on column 0 of core row 2, which carries ingress row 0. ``kx_line_tx`` starts reading once the FIFO holds two entries, then takes one entry every two line clocks and launches the high nibble and then the low nibble on ``out_data``. For a flagged entry ``out_fp`` is high with both nibbles in revision 0x02 (release 1.1), and with the high nibble alone in revision 0x01 (release 1.0). The revision field of the ID register tells the two apart. Before it starts, it drives all ones on ``out_data`` and 0 on ``out_fp``. A transmitter that finds the FIFO empty stops in the same way and starts again once the FIFO holds two entries. A write into either FIFO while it holds 4 entries is dropped, and the four oldest entries are kept.
+In every core row after alignment, ``kx_timing`` reads out column c of the egress banks at row cycle 6c+2 and sends one entry per column to ``kx_line_tx`` through the transmit FIFO (4 entries of 65 bits, Gray pointers). Columns 0 to 17 carry 0x00. The frame flag is set on column 0 of core row 2, which carries ingress row 0. ``kx_line_tx`` starts reading once the FIFO holds two entries, then takes one entry every two line clocks and launches the high nibble and then the low nibble on ``out_data``. For a flagged entry ``out_fp`` is high with both nibbles. Revision 0x01 (release 1.0) raised it with the high nibble alone, and the revision field of the ID register tells the two behaviours apart. Before it starts, it drives all ones on ``out_data`` and 0 on ``out_fp``. A transmitter that finds the FIFO empty stops in the same way and starts again once the FIFO holds two entries. A write into either FIFO while it holds 4 entries is dropped, and the four oldest entries are kept.
 
 The egress frame pulse therefore trails the ingress pulse by two rows plus a fixed delay of about 8 to 12 line clocks, which must stay within 24 line clocks for every connection map.
 
@@ -268,3 +268,24 @@ Test
 ----
 
 Scan chains stay within one clock domain. Chain k shifts in on ``in_data[k]`` and out on ``out_data[k]`` under ``test_mode``, so there are at most 32 chains. The chains use the partition's ``in_data`` and ``out_data`` ports, so that no port is added at stitching. In ``shift`` every clock runs at 20 MHz, ``scan_en`` is 1 and ``rst_n`` is held high. Under ``test_mode`` every asynchronous reset pin is driven straight from ``rst_n``, bypassing the synchronizers, the soft resets and the chip-select term, so that shifting a 1 into a reset flop never clears a chain. Every clock gate is open under ``test_mode``.
+
+Spare flip-flops (see Revisions and metal fixes) are the exception to the reset rule above. They are in no chain, and while unused their reset pins are tied low in every mode. A fix that uses one joins its reset pin to the reset net of the registers beside it, so that it then follows the rule as they do.
+
+Revisions and metal fixes
+-------------------------
+
+The revision field of the ID register (bits 15:8) counts the changes of the partition.
+
+========  =========  ==================================================================
+revision  release    change
+========  =========  ==================================================================
+0x01      1.0        first release
+0x02      1.1, 1.1.1 ``out_fp`` held through both nibbles of column 0, an ECO on the routed 1.0 partition
+0x03      2.0        the change of 1.1 in the RTL, spare cells, revision field in metal
+========  =========  ==================================================================
+
+A later change of 2.0 that is made in metal and vias alone adds one to the field, so the first metal fix reads 0x04. A change that needs new base layers is a new major release.
+
+Each bit of the field is driven by a pair of tie cells in ``kx_revision``, one sg13g2_tiehi and one sg13g2_tielo, and the bit's net is joined to one of the two. The parameter ``VALUE`` of ``kx_revision`` (in ``kx_regs``) selects the cell of each bit. The pair of a bit stands side by side in one row, so a metal fix flips the bit by moving its net from one cell's output to the other's, which changes only Metal1, Metal2 and Via1 within a few micrometres. Every netlist and the routed layout keep both cells of every pair, including the one whose output is open, and the flow never merges, resizes, moves or removes them.
+
+The partition also holds groups of spare cells for metal fixes (logic gates, a buffer, delay cells and a flip-flop), spread over its standard-cell rows. Each spare input is tied low through a tie cell, and each spare output is open. A fix joins a spare's pins to the logic it repairs, using the spares nearest to the gates it changes. The spare flip-flops are clocked by ``clk`` from the clock tree, outside the pair clock gates, so a fix that needs a register in that domain finds it clocked. Their reset pins are tied low, which holds them at 0, and a fix joins the reset pin to the reset net of the registers beside it, which carries the soft resets as theirs does. A fix that needs a register in another clock domain needs base layers. The kinds, the number and the placement of the groups are given in the floorplan note (doc/floorplan.rst).

@@ -11,6 +11,7 @@
     "rtl/kx_line_tx.sv",
     "rtl/kx_path_test.sv",
     "rtl/kx_regs.sv",
+    "rtl/kx_revision.sv",
     "rtl/kx_reset_sync.sv",
     "rtl/kx_route_search.sv",
     "rtl/kx_scan_out.sv",

@@ -127,7 +127,7 @@ module kx_line_tx (
       for (int k = 0; k < 8; k++) begin
         line_data[4*k +: 4] <= head[8*k +: 4];
       end
-      line_fp <= 1'b0;
+      line_fp <= line_fp;
     end else begin
       line_data <= '1;
       line_fp <= 1'b0;

@@ -50,7 +50,14 @@ module kx_regs #(
   localparam logic [6:0] ADDR_DIAG_LO = 7'h09;
   localparam logic [6:0] ADDR_DIAG_HI = 7'h0A;
 
-  localparam logic [31:0] ID_VALUE = {16'h4B58, 8'h01, 4'h0, 4'(PATH_UNITS)};
+  // Revision from tie cells, which a metal fix can change bit by bit
+  logic [7:0] revision;
+
+  kx_revision #(.VALUE(8'h03)) u_revision (.revision(revision));
+
+  logic [31:0] id_value;
+
+  assign id_value = {16'h4B58, revision, 4'h0, 4'(PATH_UNITS)};
 
   // Detect a command from the SPI domain
   logic toggle_sync;
@@ -206,7 +213,7 @@ module kx_regs #(
 
   always_comb begin
     case (cmd_addr)
-      ADDR_ID:          read_value = ID_VALUE;
+      ADDR_ID:          read_value = id_value;
       ADDR_CTRL:        read_value = {27'd0, ctrl_parity_inject, 2'b00, ctrl_core_reset, ctrl_line_reset};
       ADDR_PORT_EN:     read_value = {24'd0, port_en};
       ADDR_STATUS:      read_value = {25'd0, sticky, busy, init};

@@ -35,6 +35,10 @@ endmodule
 module sg13g2_tielo (output L_LO);
   assign L_LO = 1'b0;
 endmodule
+
+module sg13g2_tiehi (output L_HI);
+  assign L_HI = 1'b1;
+endmodule
 CELLS
 
 # Collect the RTL, with any replacement files in place of their namesakes

@@ -266,5 +266,201 @@ puts "rule: $chains chains hold $stitched of $total scan flops"
 if {$chains == 0 || $chains > $::scan(max_chains)} { fail "$chains scan chains, allowed 1 to $::scan(max_chains)" }
 if {$stitched != $total} { fail "[expr {$total - $stitched}] scan flops are on no chain" }
 
+# Check the spare groups: their cells, ties and fixed places, and a group within reach of every row site
+source $::env(KX_ROOT)/flow/kx_core/spare_rules.tcl
+puts "rule: spare cells"
+set dbu [$block getDbUnitsPerMicron]
+set expected [dict create]
+set half_of [dict create]
+set tie_half {}
+set half 0
+foreach contents $::spare(halves) {
+  set inputs 0
+  foreach {kind master count} $contents {
+    dict set expected $kind [list $master $count]
+    dict set half_of $kind $half
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+        incr inputs $count
+      }
+    }
+  }
+  for {set tie 0} {$tie < ($inputs + $::spare(tie_fanout) - 1) / $::spare(tie_fanout)} {incr tie} {
+    lappend tie_half $half
+  }
+  incr half
+}
+dict set expected tie [list $::spare(tie_master) [llength $tie_half]]
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} {
+    dict lappend members $group [list $kind $inst $index]
+  }
+}
+set centres {}
+set spread_worst 0.0
+set cells 0
+set clock_net [[$block findBTerm $::spare(clock)] getNet]
+foreach group [lsort -integer [dict keys $members]] {
+  set counts [dict create]
+  set boxes [dict create]
+  foreach entry [dict get $members $group] {
+    lassign $entry kind inst index
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    incr cells
+    dict incr counts $kind
+    if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is [$inst getPlacementStatus], not fixed" }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        fail "$name/[[$iterm getMTerm] getName] has no supply"
+      }
+    }
+    if {$kind eq "tie"} {
+      if {$master ne $::spare(tie_master)} { fail "$name is $master, not $::spare(tie_master)" }
+      if {$index < [llength $tie_half]} {
+        set box [$inst getBBox]
+        dict lappend boxes [lindex $tie_half $index] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
+      set net [[$inst findITerm $::spare(tie_pin)] getNet]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} { fail "the tie net of $name is missing or not dont_touch"; continue }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads < 1 || $loads > $::spare(tie_fanout)} { fail "$name ties $loads inputs, allowed 1 to $::spare(tie_fanout)" }
+      continue
+    }
+    if {![dict exists $expected $kind] || [lindex [dict get $expected $kind] 0] ne $master} {
+      fail "$name is $master, which no group holds as $kind"
+      continue
+    }
+    if {$kind ne "flop" && ![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
+    set box [$inst getBBox]
+    dict lappend boxes [dict get $half_of $kind] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "$name/$pin drives [$net getName], but spare outputs stay open"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$pin eq "CLK"} {
+          if {[clock_port $iterm] ne $::spare(clock)} { fail "$name/CLK does not reach $::spare(clock)" }
+        } elseif {$net eq "NULL" || ![regexp "^spare_${group}_low_\\d+\$" [$net getName]]} {
+          fail "$name/$pin is not on a tie net of group $group"
+        }
+      }
+    }
+  }
+  dict for {kind entry} $expected {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != [lindex $entry 1]} { fail "spare group $group holds $found $kind, expected [lindex $entry 1]" }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {half list} $boxes {
+    set x0 [tcl::mathfunc::min {*}[lmap box $list {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $list {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $list {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $list {lindex $box 3}]]
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+  }
+  if {[dict size $boxes] > 0} {
+    set centre_x [expr {$sum_x / [dict size $boxes]}]
+    set centre_y [expr {$sum_y / [dict size $boxes]}]
+    lappend centres [list $centre_y $centre_x]
+    dict for {half list} $boxes {
+      foreach box $list {
+        set spread [expr {max(abs([lindex $box 0] - $centre_x), abs([lindex $box 2] - $centre_x)) + abs(([lindex $box 1] + [lindex $box 3]) / 2.0 - $centre_y)}]
+        if {$spread > $spread_worst} { set spread_worst $spread }
+      }
+    }
+  }
+}
+puts [format "rule: %d spare groups, %d cells, every cell within %.1f um of its group's centre" [dict size $members] $cells [um $spread_worst]]
+set numbers [lsort -integer [dict keys $members]]
+if {[llength $numbers] > 0 && [lindex $numbers end] != [llength $numbers] - 1} {
+  fail "spare groups are numbered 0 to [lindex $numbers end], but [llength $numbers] are present"
+}
+if {[dict size $members] == 0} { fail "no spare groups" }
+
+# Sample every row every few micrometres, against the groups within reach in y
+set reach [expr {$::spare(reach) * $dbu}]
+set step [expr {int($::spare(sample) * $dbu)}]
+set centres [lsort -real -index 0 $centres]
+set samples 0
+set far 0
+set worst 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearby {}
+  foreach centre $centres {
+    if {abs([lindex $centre 0] - $y) <= $reach} { lappend nearby $centre }
+  }
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    incr samples
+    set best Inf
+    foreach centre $nearby {
+      set distance [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 0] - $y)}]
+      if {$distance < $best} { set best $distance }
+    }
+    if {$best > $worst} { set worst $best }
+    if {$best > $reach} {
+      if {[incr far] <= 3} { fail [format "row site (%.1f, %.1f) has no spare group within %.0f um" [um $x] [um $y] $::spare(reach)] }
+    }
+  }
+}
+if {$far > 3} { fail "[expr {$far - 3}] more row sites have no spare group within reach" }
+puts [format "rule: %d row sites sampled, farthest %.1f um from a group centre, reach %.0f um" $samples [um $worst] $::spare(reach)]
+
+# Check the revision pairs: both cells of every bit, fixed side by side, and the value of the RTL
+puts "rule: revision field"
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $::spare(revision_pattern) [$inst getName] -> bit]} { dict lappend pairs $bit $inst }
+}
+set rtl [open $::env(KX_ROOT)/rtl/kx_regs.sv r]
+set text [read $rtl]
+close $rtl
+if {![regexp {kx_revision\s*#\(\s*\.VALUE\(8'h([0-9A-Fa-f]{2})\)\s*\)} $text -> rtl_value]} {
+  fail "no kx_revision VALUE found in rtl/kx_regs.sv"
+  set rtl_value 00
+}
+set value 0
+for {set bit 0} {$bit < $::spare(revision_bits)} {incr bit} {
+  if {![dict exists $pairs $bit] || [llength [dict get $pairs $bit]] != 2} {
+    fail "revision bit $bit does not have two tie cells"
+    continue
+  }
+  set driven {}
+  set places {}
+  foreach inst [dict get $pairs $bit] {
+    set master [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is not fixed and dont_touch" }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      }
+    }
+    set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { lappend driven $master }
+    lappend places [$inst getLocation]
+  }
+  lassign [lindex $places 0] x0 y0
+  lassign [lindex $places 1] x1 y1
+  if {$y0 != $y1 || abs($x1 - $x0) > 4 * [[[lindex [dict get $pairs $bit] 0] getMaster] getWidth]} {
+    fail "the tie cells of revision bit $bit are not side by side"
+  }
+  if {[lsort [lmap inst [dict get $pairs $bit] {[$inst getMaster] getName}]] ne {sg13g2_tiehi sg13g2_tielo} || [llength $driven] != 1} {
+    fail "revision bit $bit is not one tiehi and one tielo with one of them loaded"
+    continue
+  }
+  if {$driven eq "sg13g2_tiehi"} { set value [expr {$value | (1 << $bit)}] }
+}
+puts [format "rule: revision 0x%02X in the layout, 0x%s in the RTL" $value $rtl_value]
+if {$value != [scan $rtl_value %x]} { fail [format "the layout reads revision 0x%02X, the RTL 0x%s" $value $rtl_value] }
+
 puts "rule: $failures failures"
 exit [expr {$failures ? 1 : 0}]

@@ -401,7 +401,11 @@ def main():
     say(f"{len(instances)} instances of {len(used)} cell types, macros {macros}")
 
     # Trace the chains from out_data back to in_data
-    scan_flops = [n for n, (c, _) in instances.items() if c.startswith("sg13g2_sdfrbpq_")]
+    # Spare flops are in no chain by design
+    scan_flops = [n for n, (c, _) in instances.items()
+                  if c.startswith("sg13g2_sdfrbpq_") and not n.startswith("spare_")]
+    spares = sum(1 for n, (c, _) in instances.items() if c.startswith("sg13g2_sdfrbpq_") and n.startswith("spare_"))
+    say(f"{spares} spare flops left out of the chains")
     chains, owner, problems = trace_chains(ports, instances, cells, "sg13g2_sdfrbpq_", "sg13g2_mux2_2")
     used_chains = [c for c in chains if c[1]]
     for bit, flops, _, _, value in chains:

@@ -40,6 +40,8 @@ export FASTROUTE_TCL = $(KX_ROOT)/flow/lib/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 export TAPCELL_TCL = $(KX_ROOT)/flow/kx_core/rows.tcl
 export PDN_TCL = $(KX_ROOT)/flow/kx_core/pdn.tcl
+# Spare cell groups and the revision tie pairs, fixed before global placement
+export POST_PDN_TCL = $(KX_ROOT)/flow/kx_core/spares.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

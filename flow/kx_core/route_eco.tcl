@@ -33,12 +33,14 @@ report_worst_slack -min -digits 3
 set_thread_count 1
 
 # Repair setup and hold, and legalize. The flow passes HOLD_SLACK_MARGIN to the stages up to global
-# routing only, so the margins are given here. The resizer has no wire estimate for a net that it creates
-# on the extracted design, and buffers that it added here for fanout or setup drove 400 fF through long
-# wires, so setup is repaired by sizing and pin swaps alone. Hold buffers stand beside their endpoint.
+# routing only, so the margins are given here. The base keeps 0.05 ns of hold and 0.10 ns of setup
+# slack for metal fixes, and routing the repaired nets took up to 0.035 ns of hold slack, so both
+# margins are larger. The resizer has no wire estimate for a net that it creates on the extracted
+# design, and buffers that it added here for fanout or setup drove 400 fF through long wires, so setup
+# is repaired by sizing and pin swaps alone. Hold buffers stand beside their endpoint.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 0.15 -sequence sizeup,swap -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.12 -setup_margin 0.15 -match_cell_footprint -verbose
 detailed_placement
 
 # Take the wires off every net of a new, moved or resized cell

@@ -48,4 +48,19 @@ if {[info exists ::env(RESULTS_DIR)] && [ord::get_db_block] ne "NULL"
   # Read the constraints again on the scan netlist. The flow's copy was written at synthesis, before any
   # scan flop existed, so it lacks the scan chain exceptions.
   read_sdc $::env(KX_SDC)
+
+  # Keep both tie cells of every revision bit. The floorplan would remove the unloaded one as dead logic
+  # and replace the other by a tie beside each load.
+  source $::env(KX_ROOT)/flow/kx_core/spare_rules.tcl
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::spare(revision_pattern) [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {$kept != 2 * $::spare(revision_bits)} {
+    utl::error FLW 924 "kx_core setup: $kept revision tie cells found, expected [expr {2 * $::spare(revision_bits)}]"
+  }
+  utl::report "kx_core setup: $kept revision tie cells kept"
 }

@@ -10,6 +10,8 @@ proc scan_flops {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    # Spare flops stay out of the chains, since a metal fix may take them
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} { lappend found $inst }
   }
   return $found

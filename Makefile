@@ -11,7 +11,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD) NUM_C
 CORE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_core/config.mk
 CHIP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_chip/config.mk
 
-# The release 1.1 targets point these at the ECO's flow variant
+# A functional ECO's checks point these at its flow variant
 CORE_VARIANT ?= base
 CHIP_VARIANT ?= base
 CORE_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_core/$(CORE_VARIANT)
@@ -20,7 +20,7 @@ CORE_REPORTS = $(BUILD)/reports/ihp-sg13g2/kx_core/$(CORE_VARIANT)
 CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/$(CHIP_VARIANT)
 CHIP_LOGS = $(BUILD)/logs/ihp-sg13g2/kx_chip/$(CHIP_VARIANT)
 
-.PHONY: all ci ci-chip ci-core ci-eco chip chip-image chip-layers synth scan-replace floorplan place cts grt route finish resume eco core-views core-signoff chip-synth chip-floorplan \
+.PHONY: all ci ci-chip ci-core chip chip-image chip-layers synth scan-replace floorplan place cts grt route finish resume eco core-views core-signoff chip-synth chip-floorplan \
   ci-flow check-flow check-floorplan core-abstract early early-core early-chip cell-counts timing image route-image clean
 
 all: place chip-floorplan
@@ -202,7 +202,7 @@ chip-image:
 # The chip's bench and mutants run beside the partition's bench, flow and early checks; the
 # flow itself runs its stages one at a time, since ORFS writes some files as side effects
 ci:
-	$(MAKE) -j3 --output-sync=target ci-chip ci-core ci-eco
+	$(MAKE) -j2 --output-sync=target ci-chip ci-core
 
 ci-chip:
 	signoff run signoff/kx_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_chip
@@ -211,11 +211,6 @@ ci-core:
 	signoff run signoff/kx_core.toml --only lock,design,bench,coverage --out build/signoff_ci_core
 	$(MAKE) ci-flow
 	$(MAKE) early STAGE=3_3_place_gp
-
-# Release 1.1 bench and mutants on the patched sources
-ci-eco: eco-source
-	signoff run signoff/kx_chip_eco.toml --only lock,design,bench,mutants --out build/signoff_ci_chip_eco
-	signoff run signoff/kx_core_eco.toml --only lock,design,bench --out build/signoff_ci_core_eco
 
 # Partition through global placement, then the flow's own checks and the floorplan rules
 ci-flow:
@@ -366,111 +361,48 @@ views: chip-views
 	done
 	ls -l $(VIEWS)
 
-# Release 1.1: the functional ECO on the routed 1.0 database
-# The 1.0 sources and scripts stay as they are. eco/kx_1_1.patch changes a copy of them, which the
-# ECO's sign-off configurations simulate, prove and synthesize, and eco/kx_core_1_1.tcl makes the same
-# change in the routed partition.
-ECO_NAME = eco_1_1
-ECO_SOURCE = build/eco/source
-ECO_CORE_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_core/$(ECO_NAME)
-ECO_CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/$(ECO_NAME)
-ECO_HOLD_TARGET ?= 0.07
-ECO_COPY = rtl model tb scripts/reset_sim.sh scripts/reset_sim_tb.sv
-.PHONY: eco-source eco-synth eco-core eco-chip eco-views release-1.1
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/scripts
-	for item in $(ECO_COPY); do cp -r $$item $(ECO_SOURCE)/$$item || exit 1; done
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/kx_1_1.patch
-	for design in design.json designs/kx_core.json; do \
-	  sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|; s|"model/|"$(ECO_SOURCE)/model/|; s|"tb/|"$(ECO_SOURCE)/tb/|' \
-	    $$design > $(ECO_SOURCE)/$$(basename $$design) || exit 1; \
-	done
-	! grep -n '"\(rtl\|model\|tb\)/' $(ECO_SOURCE)/design.json $(ECO_SOURCE)/kx_core.json
-
-# The patched RTL synthesized as 1.0 was, for equiv
-eco-synth: eco-source
-	$(CORE) FLOW_VARIANT=$(ECO_NAME)_synth KX_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl synth
-
-# Extract the routed 1.0 partition, make the edits, repair hold, route, refill and write the variant
-eco-core:
+# Functional ECO on the routed partition, as the flow variant fix: ECO_EDITS names a Tcl file of edits,
+# which the stage makes before it repairs hold, routes the changed nets and fills again
+FIX_NAME = fix
+FIX_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_core/$(FIX_NAME)
+FIX_HOLD_MARGIN ?= 0.07
+.PHONY: functional-eco
+functional-eco:
 	test -s $(CORE_RESULTS)/6_final.odb
-	rm -rf $(ECO_CORE_RESULTS)
-	mkdir -p $(ECO_CORE_RESULTS)
-	cp $(CORE_RESULTS)/6_final.sdc $(ECO_CORE_RESULTS)/6_1_fill.sdc
-	cp $(CORE_RESULTS)/6_final.sdc $(ECO_CORE_RESULTS)/6_final.sdc
-	KX_ECO_ODB=$(CORE_RESULTS)/6_final.odb KX_ECO_STEP=extract $(CORE) FLOW_VARIANT=$(ECO_NAME) run \
+	test -n "$(ECO_EDITS)" && test -f $(ECO_EDITS)
+	rm -rf $(FIX_RESULTS)
+	mkdir -p $(FIX_RESULTS)
+	cp $(CORE_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
+	cp $(CORE_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_final.sdc
+	KX_ECO_ODB=$(CORE_RESULTS)/6_final.odb KX_ECO_STEP=extract $(CORE) FLOW_VARIANT=$(FIX_NAME) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/kx_core/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	KX_ECO_ODB=$(CORE_RESULTS)/6_final.odb KX_ECO_EDITS=$(CURDIR)/eco/kx_core_1_1.tcl \
-	  KX_ECO_HOLD_MARGIN=$(ECO_HOLD_TARGET) $(CORE) FLOW_VARIANT=$(ECO_NAME) run \
+	KX_ECO_ODB=$(CORE_RESULTS)/6_final.odb KX_ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	  KX_ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(CORE) FLOW_VARIANT=$(FIX_NAME) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/kx_core/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -s $(ECO_CORE_RESULTS)/6_1_fill.odb
-	$(CORE) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
-	$(MAKE) core-views CORE_VARIANT=$(ECO_NAME)
+	test -s $(FIX_RESULTS)/6_1_fill.odb
+	$(CORE) FLOW_VARIANT=$(FIX_NAME) do-6_report do-gds
+	$(MAKE) core-views CORE_VARIANT=$(FIX_NAME)
 
-# The top keeps its 1.0 netlist, placement and routing, read again from its DEF with the ECO partition's
-# abstract. Its GDS is merged again with the ECO's partition, and filled.
-eco-chip:
+# The top of a functional ECO keeps its netlist, placement and routing, read again from its DEF with the
+# ECO partition's abstract. Its GDS is merged again with the ECO's partition, and filled.
+FIX_CHIP_RESULTS = $(BUILD)/results/ihp-sg13g2/kx_chip/$(FIX_NAME)
+.PHONY: functional-eco-chip
+functional-eco-chip:
 	test -s $(CHIP_RESULTS)/6_final.odb && test -s $(CHIP_RESULTS)/sealring.gds
-	test -s $(ECO_CORE_RESULTS)/views/kx_core.lef && test -s $(ECO_CORE_RESULTS)/6_final.gds
-	rm -rf $(ECO_CHIP_RESULTS) $(BUILD)/logs/ihp-sg13g2/kx_chip/$(ECO_NAME) $(BUILD)/reports/ihp-sg13g2/kx_chip/$(ECO_NAME)
-	mkdir -p $(ECO_CHIP_RESULTS) $(BUILD)/logs/ihp-sg13g2/kx_chip/$(ECO_NAME) $(BUILD)/reports/ihp-sg13g2/kx_chip/$(ECO_NAME)
+	test -s $(FIX_RESULTS)/views/kx_core.lef && test -s $(FIX_RESULTS)/6_final.gds
+	rm -rf $(FIX_CHIP_RESULTS) $(BUILD)/logs/ihp-sg13g2/kx_chip/$(FIX_NAME) $(BUILD)/reports/ihp-sg13g2/kx_chip/$(FIX_NAME)
+	mkdir -p $(FIX_CHIP_RESULTS) $(BUILD)/logs/ihp-sg13g2/kx_chip/$(FIX_NAME) $(BUILD)/reports/ihp-sg13g2/kx_chip/$(FIX_NAME)
 	for file in 6_final.sdc 6_final.def 6_final.v sealring.gds; do \
-	  cp $(CHIP_RESULTS)/$$file $(ECO_CHIP_RESULTS)/$$file || exit 1; \
+	  cp $(CHIP_RESULTS)/$$file $(FIX_CHIP_RESULTS)/$$file || exit 1; \
 	done
-	KX_TOP_DEF=$(CHIP_RESULTS)/6_final.def $(CHIP) FLOW_VARIANT=$(ECO_NAME) KX_CORE_VIEWS=$(ECO_CORE_RESULTS)/views \
-	  KX_CORE_GDS=$(ECO_CORE_RESULTS)/6_final.gds run RUN_SCRIPT=$(CURDIR)/flow/kx_chip/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top
-	test -s $(ECO_CHIP_RESULTS)/6_final.odb
-	$(CHIP) FLOW_VARIANT=$(ECO_NAME) KX_CORE_VIEWS=$(ECO_CORE_RESULTS)/views KX_CORE_GDS=$(ECO_CORE_RESULTS)/6_final.gds \
-	  SEAL_GDS=$(ECO_CHIP_RESULTS)/sealring.gds do-gds
-	scripts/chip_fill.sh $(ECO_CHIP_RESULTS)/6_final.gds $(ECO_CHIP_RESULTS)/kx_chip.gds
+	KX_TOP_DEF=$(CHIP_RESULTS)/6_final.def $(CHIP) FLOW_VARIANT=$(FIX_NAME) KX_CORE_VIEWS=$(FIX_RESULTS)/views \
+	  KX_CORE_GDS=$(FIX_RESULTS)/6_final.gds run RUN_SCRIPT=$(CURDIR)/flow/kx_chip/eco_top.tcl RUN_LOG_NAME_STEM=6_0_eco_top
+	test -s $(FIX_CHIP_RESULTS)/6_final.odb
+	$(CHIP) FLOW_VARIANT=$(FIX_NAME) KX_CORE_VIEWS=$(FIX_RESULTS)/views KX_CORE_GDS=$(FIX_RESULTS)/6_final.gds \
+	  SEAL_GDS=$(FIX_CHIP_RESULTS)/sealring.gds do-gds
+	scripts/chip_fill.sh $(FIX_CHIP_RESULTS)/6_final.gds $(FIX_CHIP_RESULTS)/kx_chip.gds
 
-# Own checks on the ECO's layout and the patched RTL, then those on the ECO's sign-off runs
-.PHONY: eco-layout-checks eco-signoff-checks
-eco-layout-checks:
-	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_CORE_RESULTS)/6_final.v || status=1; \
-	$(ECO_SOURCE)/scripts/reset_sim.sh build/own_checks/reset_eco || status=1; \
-	$(MAKE) latency-note LATENCY_ODB=$(ECO_CORE_RESULTS)/6_final.odb LATENCY_WORK=build/latency_note_eco || status=1; \
-	$(MAKE) chip-layers CHIP_VARIANT=$(ECO_NAME) || status=1; \
-	$(MAKE) check-floorplan CORE_VARIANT=$(ECO_NAME) STAGE=6_final || status=1; \
-	exit $$status
-
-eco-signoff-checks:
-	status=0; \
-	scripts/flat_timing.sh build/flat_timing_eco build/signoff/kx_chip_eco build/signoff/kx_core_eco || status=1; \
-	$(MAKE) em-check EM_RUNS="build/signoff/kx_core_eco build/signoff/kx_chip_eco" \
-	  EM_CHIP_RUN=build/signoff/kx_chip_eco || status=1; \
-	exit $$status
-
-# Views, pad list and board timing sheet of release 1.1
-eco-views:
-	$(MAKE) views CORE_VARIANT=$(ECO_NAME) CHIP_VARIANT=$(ECO_NAME) VIEWS=build/views_1_1
-	$(MAKE) pad-list CHIP_VARIANT=$(ECO_NAME)
-	$(MAKE) board-timing CORE_VARIANT=$(ECO_NAME) CHIP_VARIANT=$(ECO_NAME) KX_RUN=$(KX_RUN)
-
-# Release 1.1 from a clean checkout: the 1.0 database, the ECO, its sign-off at both levels, the own
-# checks, and the hand-off views. As in make signoff, the partition's sign-off runs beside the top's
-# GDS and the layout checks, and ends before the top's, whose levels check reads its report.
-release-1.1: finish
-	test -n "$(KX_RUN)"
-	$(MAKE) core-views
-	$(MAKE) chip
-	$(MAKE) eco-synth
-	$(MAKE) eco-core
-	status=0; \
-	signoff run signoff/kx_core_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/core_eco_signoff.log 2>&1 & core=$$!; \
-	$(MAKE) eco-chip || status=1; \
-	$(MAKE) eco-layout-checks || status=1; \
-	wait $$core || status=1; \
-	cat $(BUILD)/core_eco_signoff.log; \
-	signoff run signoff/kx_chip_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-signoff-checks || status=1; \
-	$(MAKE) eco-views KX_RUN=$(KX_RUN) || status=1; \
-	exit $$status
-
-# Every stage's database of the 1.0 base and the top in this build against those of another build folder
+# Every stage's database of the partition and the top in this build against those of another build folder
 # (OTHER, the folder that holds results/ and reports/), with the timing of each final report
 OTHER ?=
 .PHONY: compare-builds

@@ -17,24 +17,6 @@ kx_chip,setup_slack_ns,0.237648
 kx_chip,synth_cells,76
 kx_chip,timed_endpoints,142
 kx_chip,wire_length_um,2429.43
-kx_chip_eco,bench_cycles_per_byte,6
-kx_chip_eco,bench_fp_extra_line_clocks,11
-kx_chip_eco,bench_path_units,2
-kx_chip_eco,bench_request_rows,1.411
-kx_chip_eco,cell_area_um2,0
-kx_chip_eco,core_area_um2,6.34984e+06
-kx_chip_eco,die_area_um2,6.34984e+06
-kx_chip_eco,excepted_endpoints,8
-kx_chip_eco,exceptions,9
-kx_chip_eco,hold_slack_ns,2.19722
-kx_chip_eco,max_delays_ns,8.5
-kx_chip_eco,period_ns,8.5734
-kx_chip_eco,power_mw,52.6548
-kx_chip_eco,request_rows_by_units,2.822
-kx_chip_eco,setup_slack_ns,0.237648
-kx_chip_eco,synth_cells,76
-kx_chip_eco,timed_endpoints,142
-kx_chip_eco,wire_length_um,2429.43
 kx_core,bench_cycles_per_byte,6
 kx_core,bench_fp_extra_line_clocks,11
 kx_core,bench_path_units,2
@@ -52,20 +34,3 @@ kx_core,setup_slack_ns,0.271281
 kx_core,synth_cells,18277
 kx_core,timed_endpoints,15676
 kx_core,wire_length_um,2.15252e+06
-kx_core_eco,bench_cycles_per_byte,6
-kx_core_eco,bench_fp_extra_line_clocks,11
-kx_core_eco,bench_path_units,2
-kx_core_eco,bench_request_rows,1.411
-kx_core_eco,cell_area_um2,418480
-kx_core_eco,core_area_um2,2.85441e+06
-kx_core_eco,die_area_um2,2.94294e+06
-kx_core_eco,excepted_endpoints,1310
-kx_core_eco,exceptions,22
-kx_core_eco,hold_slack_ns,0.073175
-kx_core_eco,max_delays_ns,8.5
-kx_core_eco,period_ns,8.5734
-kx_core_eco,power_mw,52.1584
-kx_core_eco,setup_slack_ns,0.271311
-kx_core_eco,synth_cells,18242
-kx_core_eco,timed_endpoints,15676
-kx_core_eco,wire_length_um,2.1529e+06

@@ -43,3 +43,20 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Drop the cells' pin access before the database is written. Each incremental update during the repairs
+# appends the instance pins to their access points' lists again, and how often that happens follows the
+# process's memory layout, which changes with the machine and its environment. Detailed routing computes
+# pin access again, so nothing later reads these lists.
+set pin_access_count 1
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin_access_count [expr {max($pin_access_count, [$inst getPinAccessIdx] + 1)}]
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    for {set idx 0} {$idx < $pin_access_count} {incr idx} {
+      $master clearPinAccess $idx
+    }
+  }
+}
+utl::report "Cleared pin access $pin_access_count times per master"

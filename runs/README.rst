@@ -112,6 +112,11 @@ repeat-2        two clean builds of one commit give one database
 release-1.1.1   release 1.1.1: the release run at aea0e6e and the build beside it
 ==============  ===============================================================================
 
+Each record names the files, targets and configurations of its own commit. The overlay of release 1.1
+(eco/kx_1_1.patch, eco/kx_core_1_1.tcl, the ``eco_1_1`` variant, ``make release-1.1``, ``make ci-eco`` and
+signoff/kx_core_eco.toml and kx_chip_eco.toml) stands at c86fc25 and aea0e6e and left the head with 2.0,
+so the records up to ``release-1.1.1`` name files that only those commits hold.
+
 ``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``
 writes it (``signoff-2``, ``release-1``, ``signoff-7``, then the release run ``release-1.0`` at 7a5537d). The rows of
 ``kx_core`` and ``kx_chip`` now come from ``signoff-9`` and those of the ECO from ``release-1.1.1``, both at aea0e6e. The ``record`` check of each later run compares its

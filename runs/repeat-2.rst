@@ -117,3 +117,49 @@ The top's synthesis kept Yosys's source attributes, which name the checkout's pa
 folders then gave the same netlist (f10ef17c) and the same database as before (``1_synth.odb``
 33064db5). The views of the top (``make chip-views``) were not compared, since the release run writes
 those of the ECO's variant only.
+
+A build on another machine
+--------------------------
+
+A clean checkout of 739afda, built with ``make release-1.1`` on another machine with an empty build
+folder, gave the file of the table above at every stage of both levels except one: ``5_1_grt.odb`` was
+9246e7cd where this record has b3d8b804. ``5_2_route.odb`` (c020f2cf), ``6_final.odb`` (bc5613aa), every
+database of the top, the ECO's sign-off figures and verdicts (``kx_core_eco`` SIGNOFF PASS, setup +0.271
+ns, hold +0.073 ns, 15 cells added, 84 nets rerouted; ``kx_chip_eco`` OPEN on 25 of 30 mutants) and the
+board timing sheet agreed with the release run.
+
+The global route stage was run again on this machine from the release run's ``4_1_cts`` (7353b21a), alone,
+in copies of its build folder, each run held to some of the CPUs or given another environment:
+
+=========================================================  ==================
+run                                                        ``5_1_grt`` (md5)
+=========================================================  ==================
+the four builds of 93c7cf8 and aea0e6e, all 15 CPUs        b3d8b804
+CPUs 0 to 3, twice                                         59e4dc3b, 3f3940e8
+CPU 0, twice                                               6437a293, aa3759b0
+OMP_NUM_THREADS 2, and 15                                  279d0a9a, 279d0a9a
+four CPUs shown to the process                             8706a7dc
+AVX, AVX2 and FMA off in the C library                     d16eb561
+address randomization off, CPUs 0 to 3, twice              59e4dc3b, 59e4dc3b
+address randomization off, with CPU 0, 15 OpenMP threads,  b8524397, 531dff56,
+four CPUs shown, or one more environment variable          8706a7dc, 53278875
+=========================================================  ==================
+
+Every change, even a repeat of the same run under a CPU limit, gives another database, and with address
+randomization off two like runs agree while a longer environment alone changes the file. The stage's
+result follows the process's memory layout, which differs on another machine. The logs of all runs agree
+line for line apart from times. The DEF, the routing guides, every net's guides, every pin's preferred
+access points, the block's properties and the order of instances, nets and modules are the same in all of
+them. The bytes that differ lie in the pin access data of the cells: each access point keeps a list of the
+instance pins that use it, and in about a dozen access points that list holds one entry more or less,
+repeated pins of antenna diodes. The list is written by the pin access of detailed routing, which the
+stage runs once and then again for the changed cells at each ``global_route -end_incremental`` of the
+repairs and the diode insertion, and an update appends to the list without taking out the old entry.
+Clearing the pin access of every master in any of the databases above gives one file (0b365603).
+
+Detailed routing computes pin access again for every cell (DRT-0165 in the route log), which is why the
+routed databases of the two machines agree. ``flow/kx_core/route_post.tcl`` now clears the cells' pin
+access at the end of the stage, before the database is written, so that nothing that depends on the
+memory layout is kept. Two runs of the stage with it, on four CPUs and on one, gave the same database
+(0b365603), and detailed routing of a cleared database computes its pin access and routes as before. The
+release run of 2.0 and the build beside it compare every stage with the fix (runs/release-2.0.rst).

@@ -14,7 +14,7 @@ The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, c
 | 1.1 | c86fc25 | `out_fp` held through both nibbles of column 0, ID revision 0x02, as an ECO on the routed 1.0 partition | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 | 1.1.1 | aea0e6e | the design of 1.1, built from scripts that give the same database on every build; the ECO places antenna diodes on cleared sites; I/O supply current and `spi_miso` release times checked | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 
-rtl/, tb/ and model/ are those of 1.0, and eco/ holds the change of 1.1: eco/kx_1_1.patch changes a copy of the RTL, bench and reset simulation (build/eco/source), eco/kx_core_1_1.tcl makes the same change in the routed partition, and signoff/kx_core_eco.toml and kx_chip_eco.toml sign it off against the patched RTL (runs/eco-4.rst). `make signoff` builds and signs off the 1.0 design, and `make release-1.1` builds the same 1.0 database and applies the ECO to it.
+The head holds revision 2.0. Its RTL takes in the change of 1.1 (`out_fp` held through both nibbles of column 0) and reads ID revision 0x03, which tie cells drive bit by bit so that a metal change can step it. The partition carries 143 groups of spare cells for metal fixes, and its flow leaves hold and setup margins for them (doc/floorplan.rst, Spare cells and Timing margins of the base). `make signoff` builds and signs off 2.0. Releases 1.0, 1.1 and 1.1.1 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head.
 
 The scripts of 1.0 and 1.1 built databases that differed from build to build, from the clock tree on (runs/repeat-1.rst), so their figures below hold for the builds that gave them. Release 1.1.1 fixed the scripts. Two clean builds of aea0e6e, side by side in separate checkouts, gave the same database at every stage, and so did two builds of 93c7cf8 before them (runs/repeat-2.rst). A build of the present scripts gives the 1.0 design another clock tree than the release run of 7a5537d did, and its figures are given beside those of 1.0.
 
@@ -147,15 +147,13 @@ The test command is
 
     make ci
 
-which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants,coverage` on `kx_chip` and, beside it, `signoff run --only lock,design,bench,coverage` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules, and `signoff run --early` on both levels. Beside those it applies the 1.1 patch (`make eco-source`) and runs the bench and the chip's mutants of release 1.1 on the patched copy (`make ci-eco`). It takes about 6 minutes.
+which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants,coverage` on `kx_chip` and, beside it, `signoff run --only lock,design,bench,coverage` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules (the spare groups and the revision pairs among them), and `signoff run --early` on both levels. It takes about 3 minutes.
 
     make signoff KX_RUN=name
 
-rebuilds both levels of the 1.0 design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 110 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
+rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 110 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
 
-    make release-1.1 KX_RUN=name
-
-builds the 1.0 database the same way, applies the ECO of release 1.1 (`make eco-synth`, `eco-core`, `eco-chip`), runs the sign-off of `signoff/kx_core_eco.toml` and `signoff/kx_chip_eco.toml`, the project's own checks on the ECO's layout and the patched RTL (`make eco-layout-checks`, `eco-signoff-checks`), and writes the views of 1.1 to build/views_1_1 with the pad list and the board timing sheet. It takes about 137 minutes beside another build. Other targets:
+Other targets:
 
 | target | what it does |
 |---|---|
@@ -169,9 +167,8 @@ builds the 1.0 database the same way, applies the ECO of release 1.1 (`make eco-
 | `make cell-counts`, `outline-goal` | `kx_core` cells for `PATH_UNITS` = 1, 2 and 3; the outline that 52% utilization gives |
 | `make image`, `route-image`, `chip-image` | the layout pictures under runs/ |
 | `make eco` | the routed ECO of the partition, as the flow variant `eco` (runs/eco-2.rst, eco-3.rst) |
-| `make eco-source`, `eco-synth` | the 1.1 copy of the RTL, bench and reset simulation in build/eco/source; its synthesis, for `equiv` |
-| `make eco-core`, `eco-chip` | the 1.1 ECO on the routed 1.0 partition (flow variant `eco_1_1`); the top's GDS merged again with it |
-| `make compare-builds OTHER=folder` | every stage's database of this build's 1.0 base and top against another build folder, with GDS and SPEF compared without their dates (runs/repeat-2.rst) |
+| `make functional-eco ECO_EDITS=file`, `functional-eco-chip` | a functional ECO of the routed partition from a Tcl file of edits, with hold repair, antenna diodes on cleared sites and refill (flow variant `fix`, runs/eco-4.rst and eco-5.rst); the top's GDS merged again with it |
+| `make compare-builds OTHER=folder` | every stage's database of this build's partition and top against another build folder, with GDS and SPEF compared without their dates (runs/repeat-2.rst) |
 | `make plane-search` | every state of one slot under connects and disconnects, and the planes the route search picks (about 5 minutes) |
 
 The project's own checks, each shown failing on bad inputs in runs/checks-1.rst to checks-3.rst and the records named:
@@ -184,7 +181,7 @@ The project's own checks, each shown failing on bad inputs in runs/checks-1.rst 
 | `make flat-timing` | both levels' sign-off netlists and SPEF, every mode at every corner, in OpenSTA (runs/flat-1.rst) |
 | `make em-check` | DC current of every supply segment, pad and ring side against the technology LEF's limits, and of each I/O supply pad and the pad ring from the outputs' loads and rates (scripts/io_supply.py) |
 | `make chip-layers` | no signal wire of the top above Metal5 |
-| `make check-floorplan` | the placed partition against the floorplan and scan rules (in CI) |
+| `make check-floorplan` | the placed partition against the floorplan, scan and spare cell rules and the revision value of the RTL (in CI) |
 
 `build/` holds every generated file and can be a link to a scratch disk.
 
@@ -200,7 +197,7 @@ build/flow/results/ihp-sg13g2/kx_chip/base/kx_chip.gds. The 6_final.gds beside i
 | `make chip-views` | netlist, SPEF for each corner and die abstract of the routed chip, in kx_chip/base/views of the flow results |
 | `make views` | the views below, copied into build/views |
 
-For release 1.1, `make eco-views` (the last step of `make release-1.1`) writes the same files from the ECO's variant `eco_1_1` into build/views_1_1, and the pad list and board timing sheet from it. The chip's GDS of 1.1 is build/flow/results/ihp-sg13g2/kx_chip/eco_1_1/kx_chip.gds.
+The views of 1.1 and 1.1.1 are written by `make release-1.1` at their commits, into build/views_1_1, and the chip's GDS of 1.1 is build/flow/results/ihp-sg13g2/kx_chip/eco_1_1/kx_chip.gds there.
 
 `make views` copies the partition's views from `make core-views` and both GDS as the flow wrote them, and rebuilds no layout. It fails if any of them is missing. Corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and modes func and shift.
 
@@ -220,14 +217,14 @@ For release 1.1, `make eco-views` (the last step of `make release-1.1`) writes t
 
 ## Open items
 
-`kx_core` is signed off in every release. One item stands in signoff/pending for each top configuration, and it keeps the chip from sign-off in every release:
+`kx_core` is signed off in every release. One item stands in signoff/pending, and it keeps the chip from sign-off in every release:
 
-- The chip's mutant draw catches 24 or 25 of 30 where the bar is 85%, that is 26. The command proves mutant 32 equivalent in about 14 s of its 20 s CPU bound on a quiet machine; on a loaded one the proof stops undecided and 32 counts as a survivor, so the draw depends on the machine (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The five that survive change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), and an extra read in an ingress bank's write cycle whose data the fabric never samples (26). The command's own proofs settle none of them: for 0, 5, 9 and 29 they stop undecided at their bound of 8 time frames, and for 26 they find the mutant unequal at the ingress bank's pins in the second frame, where the extra read shows. signoff/pending gives the reason for each. The ECO of 1.1 leaves these lines as they are.
+- The chip's mutant draw catches fewer than the bar of 85% of 30, that is 26. On the 2.0 RTL it catches 24: the change of 1.1 in the RTL moved the draw, which now holds mutant 28 in place of 32. Mutant 32 of the earlier draw was proved equivalent only on a quiet machine, so the 1.x draws gave 24 or 25 (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The six that survive on 2.0 change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), an extra read in an ingress bank's write cycle whose data the fabric never samples (26), and a swap of the read-out and the late write within a slot of egress bank 3, which touch different halves or columns (28; the bench with that change made in the RTL passes every run). The command's own proofs settle none of them. signoff/pending gives the reason for each.
 
-The partition's draw passes at 26 of 30, exactly its bar. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
+The partition's draw passed at 26 of 30, exactly its bar, in every 1.x release. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
 
 Clean builds of 1.0 and 1.1 did not repeat, from the clock tree on (runs/repeat-1.rst). The scripts of 1.1.1 fix that: `clock.tcl` orders an SRAM's capture registers and tied leaves by name, the repairs that follow pin access run on one thread, and the thread count is fixed (runs/repeat-2.rst). The figures of 1.0 and 1.1 above stay as their release runs measured them.
 
-The bench of release 1.1 compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench in tb/ is unchanged and allows a window of 1 to 16 `clk` edges for a write to take effect.
+The bench of release 1.1, now the bench of the head, compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench allowed a window of 1 to 16 `clk` edges for a write to take effect.
 
 Noticed and not changed: the `spi_miso` disable and enable times have no requirement, and eight hold delay cells on the path from `spi_cs_n` make up about 5 ns of the 8.4 ns disable time at the slow corner. The I/O supply check takes the pads' metal widths as measured once in the kit's layout, and leaves peak currents, simultaneous switching, bond wires and the package out. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.

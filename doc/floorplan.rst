@@ -55,7 +55,7 @@ sg13g2_tielo              4      ties the 24 inputs, at most 8 each (the library
 
 A group is placed as two halves of 27.36 um each, the flip-flop and delay cells with one tie and the logic gates with three ties, so that it also fits the rows of about 43 um beside the connection banks. Where the row allows, the halves stand side by side, 54.72 um of one row (207 um2), and otherwise the second half takes the free span nearest the end of the first. The kinds follow the logic that a fix of this design is likely to touch: the 1.1 change was a register's next-state term in ``kx_line_tx`` (an a21o, built here from a21oi and an inverter) and a term of the register read mux in ``kx_regs`` (a nor2b and an or2, each a nor2 with an inverter), and its base needed hold delay cells at the bank inputs. The logic of a fix of that size (one a21oi, two nor2 and three inverters) fits one group, and a fix that needs more takes cells from the next groups.
 
-The spacing comes from the setup slack that a fix takes at the core clock. A fix runs a wire from the gate that it changes to a spare and back, and adds the spare gates themselves. Reach is measured from a site to the centre of a group (the mean of its two halves' centres), and no spare cell lies more than 43 um from its group's centre (``make check-floorplan`` reports the figure). For a group at a Manhattan distance d, the fix therefore adds at most 2(d + 43 um) of wire. At the slow corner a wire costs 0.173 fF/um (the platform's signal estimate), which the spare nor2_1 and a21oi_1 drive at up to 9.1 ps/fF on a rising edge, the spare buf_2 at 2.2 ps/fF. Timed with the sign-off derates and uncertainty, a term built from a spare a21oi and inverter, or from a nor2 and inverter, with legs of 177 um costs 0.71 to 0.76 ns of setup slack, of which 0.19 to 0.26 ns is the spare gates alone. With d = 150 um a fix thus costs up to about 0.8 ns, and it closes on a path that keeps more than 0.9 ns with the base's margin of 0.10 ns. All but 3 of the 5,295 ``clk`` endpoints of ``signoff-9`` keep more than 0.9 ns (its final database, extracted as the flow does), and the 3 are write data and addresses of the connection banks, on the SRAM hop that leaves about 1 ns, where no metal fix can add a gate at any distance. The release record gives the same count for the 2.0 base. A shorter reach buys little: the spare gates alone take a quarter of the cost, and halving d doubles the number of groups. Every standard-cell site of the partition must therefore have the centre of a spare group within 150 um.
+The spacing comes from the setup slack that a fix takes at the core clock. A fix runs a wire from the gate that it changes to a spare and back, and adds the spare gates themselves. Reach is measured from a site to the centre of a group (the mean of its two halves' centres), and no spare cell lies more than 43 um from its group's centre (``make check-floorplan`` reports the figure). For a group at a Manhattan distance d, the fix therefore adds at most 2(d + 43 um) of wire. At the slow corner a wire costs 0.173 fF/um (the platform's signal estimate), which the spare nor2_1 and a21oi_1 drive at up to 9.1 ps/fF on a rising edge, the spare buf_2 at 2.2 ps/fF. Timed with the sign-off derates and uncertainty, a term built from a spare a21oi and inverter, or from a nor2 and inverter, with legs of 177 um costs 0.71 to 0.76 ns of setup slack, of which 0.19 to 0.26 ns is the spare gates alone. With d = 150 um a fix thus costs up to about 0.8 ns, and it closes on a path that keeps more than 0.9 ns with the base's margin of 0.10 ns. All but 3 of the 7,851 ``clk`` endpoints of ``signoff-9`` keep more than 0.9 ns (``make latency-note`` counts them on a routed database), and the 3 are write-data registers of connection controllers 0 and 3, next to the SRAM read hop that leaves about 1 ns, where no metal fix can add a gate at any distance. The release record gives the same count for the 2.0 base. A shorter reach buys little: the spare gates alone take a quarter of the cost, and halving d doubles the number of groups. Every standard-cell site of the partition must therefore have the centre of a spare group within 150 um.
 
 The groups stand on a checkerboard: rows of groups 150 um apart, with groups 300 um apart in each row and every second row shifted by 150 um, which puts every point of the plane within 150 um of a lattice point. The lattice runs one step past the core on every side, and its points are clipped to the core. ``flow/kx_core/spares.tcl`` places the groups at the end of the floorplan stage, after the power grid and before global placement. It reads the rows (cut under each SRAM and its halo) and the placed instances. For each lattice point it finds the nearest free span of a row that holds a whole group, and drops the point if a group's centre already lies within 75 um of that place. Otherwise the first half is placed at the nearest free span to the point and the second half beside it. Last, the script samples every row every 10 um, in order of height and then of x, and for the first site that is farther than 150 um from every group's centre it adds a group half a reach above and to the right of it (or at the site, where that would not serve it). The order is that of the lattice and the rows, so every build places the same groups. On the floorplan of 2.0 this gives 143 groups, 94 from the lattice and 49 added for reach: 2,431 cells (1,859 logic cells and 572 ties) of 29,578 um2, 1.7% of the 1.718 mm2 of rows that the floorplan cuts.
 

@@ -335,6 +335,22 @@ dict for {k result} $results {
 }
 if {[llength [lsort -unique $latencies]] != 1} { lappend failures "latencies differ ([join $latencies {, }])" }
 
+# Count the clk endpoints that keep less setup slack than a metal fix at the edge of the spares' reach
+# takes with the base's margin (doc/floorplan.rst, Spare cells)
+set fix_slack 0.9
+set endpoints 0
+set short {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set clock [get_property $path_end endpoint_clock]
+  if {$clock eq "NULL" || $clock eq "" || [get_name $clock] ne "clk"} continue
+  incr endpoints
+  set slack [get_property $path_end slack]
+  if {$slack < $fix_slack} { lappend short [format "%s %.3f" [get_full_name [get_property $path_end endpoint]] $slack] }
+}
+if {$endpoints == 0} { lappend failures "no clk endpoint timed" }
+puts "latency_note: $endpoints clk endpoints, [llength $short] with less than $fix_slack ns of setup slack"
+foreach entry $short { puts "latency_note:   $entry" }
+
 if {[llength $failures]} { fail [join $failures {; }] }
 puts "latency_note: PASS: every bank pair writes [lindex $latencies 0] cycles after the read, worst slack\
  [format %.3f [lindex [lsort -real [lmap r [dict values $results] {lindex [lsort -real [dict values [lindex $r 4]]] 0}]] 0]] ns"

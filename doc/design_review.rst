@@ -106,7 +106,7 @@ The plan of revision 2.0 (the revision field in metal, the spare cells and the m
      - The reach derivation counted only wire, at 6.8 ps/fF. Timed at the slow corner with the sign-off derates, an a21o or nor2b built from spares 150 um away costs 0.71 to 0.76 ns of setup slack (the spare gates alone 0.19 to 0.26 ns, and the spare nor2_1 and a21oi_1 rise at 9.1 ps/fF), so a path at +0.53 ns ends at -0.18 to -0.23 ns, against the claim that 0.42 ns at most is spent.
      - high
      - The derivation now counts the spare gates and the rising edge, about 0.8 ns at the edge of reach, and requires a path to keep 0.9 ns for a fix to close there. The reach stays 150 um, since the spare gates alone take a quarter of the cost.
-     - The count of ``clk`` endpoints below 0.9 ns, from the release run's final database (runs/release-2.0.rst).
+     - ``make latency-note`` counts the ``clk`` endpoints below 0.9 ns: 1 of 7,851 on the release run's database (+0.877 ns, runs/release-2.0.rst).
    * - V2
      - The only setup margin that 2.0 guarantees is the +0.10 ns goal, and the share of paths above the fix cost came from ``signoff-9``. A 2.0 path at +0.30 ns meets the goal and fails a fix at the edge of reach.
      - high

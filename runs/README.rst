@@ -51,6 +51,9 @@ release-1.1.1  clean, 93c7cf8      both levels   +0.271 / +3.274  0.000     +0.0
 eco-5          99e697e base, ECO   6_final       +0.181 / n/a     0.000     +0.072  0         0    48.4%, antenna diode on cleared sites, 62 spacers taken out
 signoff-9      clean, aea0e6e      both levels   +0.271 / +3.274  0.000     +0.019  0         0    48.4%, the 1.0 design beside the release run; core PASS, chip open on mutants
 release-1.1.1  clean, aea0e6e      both levels   +0.271 / +3.274  0.000     +0.073  0         0    48.4%, the release run; ECO core PASS, chip open on mutants
+dev-1          tree of c49ae0b     both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, first 2.0 build, 143 spare groups; core open on record only
+release-2.0    clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, the release run; core PASS, chip open on mutants
+signoff-10     clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, beside the release run, same files at every stage
 =============  ==================  ============  ===============  ========  ======  ========  ===  ===========================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -110,6 +113,8 @@ release-1.1     release 1.1: the release run at c86fc25
 eco-5           antenna diodes of the ECO on cleared sites
 repeat-2        two clean builds of one commit give one database
 release-1.1.1   release 1.1.1: the release run at aea0e6e and the build beside it
+spares-1        spare groups and revision pairs, and the floorplan rules failing on a bad database
+release-2.0     release 2.0: the release run at 6bb2128 and the build beside it
 ==============  ===============================================================================
 
 Each record names the files, targets and configurations of its own commit. The overlay of release 1.1
@@ -119,7 +124,7 @@ so the records up to ``release-1.1.1`` name files that only those commits hold.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``
 writes it (``signoff-2``, ``release-1``, ``signoff-7``, then the release run ``release-1.0`` at 7a5537d). The rows of
-``kx_core`` and ``kx_chip`` now come from ``signoff-9`` and those of the ECO from ``release-1.1.1``, both at aea0e6e. The ``record`` check of each later run compares its
+``kx_core`` and ``kx_chip`` now come from the release run ``release-2.0`` at 6bb2128. The ``record`` check of each later run compares its
 figures with it. For the ``eco`` and ``route-9`` rows the slack is the flow's own report; ``chip-3`` was
 judged by sign-off's DRC alone, and ``signoff-6``, ``release-1`` and ``signoff-7`` give sign-off's figures of the partition
 (setup func/shift, hold at the fast corner).

@@ -4,7 +4,7 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 <img src="runs/kx_chip_route.png" alt="Routed kx_chip" width="140">
 
-The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of the same run, with the ECO.
+The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of release 2.0 (`release-2.0`), and runs/kx_core_spares.png its floorplan with the spare groups and the revision pairs.
 
 ## Releases
 
@@ -13,10 +13,44 @@ The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, c
 | 1.0 | 7a5537d | first release | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 | 1.1 | c86fc25 | `out_fp` held through both nibbles of column 0, ID revision 0x02, as an ECO on the routed 1.0 partition | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 | 1.1.1 | aea0e6e | the design of 1.1, built from scripts that give the same database on every build; the ECO places antenna diodes on cleared sites; I/O supply current and `spi_miso` release times checked | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
+| 2.0 | 6bb2128 | the change of 1.1 in the RTL, ID revision 0x03 in tie cells that a metal fix can step, 143 spare cell groups, hold and setup margins in the base flow | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 
 The head holds revision 2.0. Its RTL takes in the change of 1.1 (`out_fp` held through both nibbles of column 0) and reads ID revision 0x03, which tie cells drive bit by bit so that a metal change can step it. The partition carries 143 groups of spare cells for metal fixes, and its flow leaves hold and setup margins for them (doc/floorplan.rst, Spare cells and Timing margins of the base). `make signoff` builds and signs off 2.0. Releases 1.0, 1.1 and 1.1.1 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head.
 
 The scripts of 1.0 and 1.1 built databases that differed from build to build, from the clock tree on (runs/repeat-1.rst), so their figures below hold for the builds that gave them. Release 1.1.1 fixed the scripts. Two clean builds of aea0e6e, side by side in separate checkouts, gave the same database at every stage, and so did two builds of 93c7cf8 before them (runs/repeat-2.rst). A build of the present scripts gives the 1.0 design another clock tree than the release run of 7a5537d did, and its figures are given beside those of 1.0.
+
+## Release 2.0
+
+Release 2.0 is commit 6bb2128. Its RTL holds the change of 1.1, so `out_fp` stays high through both nibbles of column 0, and the ID register reads revision 0x03 from a tiehi and tielo pair per bit, which a change of metal and vias alone can step (doc/specification.rst, Revisions and metal fixes). The partition carries 143 groups of spare cells for metal fixes, fixed in its rows before global placement, and its flow leaves at least +0.05 ns of hold and +0.10 ns of setup slack, both now goals of its sign-off (doc/floorplan.rst). Pins, outline, pads, clocks, modes and the locked limits are those of 1.0.
+
+`make signoff KX_RUN=release-2.0 SIGNOFF_ARGS=--record` on a clean checkout of it, with an empty build folder, is its release run (runs/release-2.0.rst), and every figure in the table below comes from that run. Its top's fill step was stopped once by the machine's out-of-memory killer while two other builds ran, and the top's targets were run again in the same build folder, and gave the same files as the build beside it. `make signoff KX_RUN=signoff-10` ran on a second clean checkout of the same commit, and `make compare-builds` found every database of both levels the same file in the two builds. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 24 of 30 where the bar is 26 (see Open items), and every other check passed. Every one of the project's own checks passed, the spare and revision rules of `make check-floorplan` on the routed partition included.
+
+### Targets and measured results of release 2.0
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0; the base keeps +0.10 ns | `kx_core` +0.877 ns func, +3.211 ns shift; flat over both levels +0.877 ns func, +3.294 ns shift | `release-2.0` |
+| hold, every corner, 0.05 ns uncertainty | slack >= 0; the base keeps +0.05 ns in both modes at every corner | `kx_core` +0.116 ns fast, +0.159 ns typical, +0.234 ns slow, the same in both modes; flat +0.116 ns in both modes (fast corner) | `release-2.0` |
+| line inputs | 2 to 13 ns after `line_clk` at the pad | setup margin +10.057 ns, hold margin +2.102 ns at the package pins (doc/board_timing.rst) | `release-2.0` |
+| line outputs | valid within 12 ns into 10 pF | 8.335 ns at the slow corner, at least 2.404 ns at the fast corner | `release-2.0` |
+| SPI | mode 0, 40% of the period in and out | margins of at least +2.637 ns (input hold), +10.319 ns on input setup; `spi_miso` off 8.396 ns (slow) and 2.915 ns (fast) after `spi_cs_n` rises | `release-2.0` |
+| throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports, on the RTL and on both levels' netlists | `release-2.0` (bench, gatesim) |
+| chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks; `out_fp` high for both nibbles of column 0 | `release-2.0` |
+| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | `release-2.0` |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.972 ns at the slow corner | `release-2.0` |
+| size | about 30,000 cells (estimate) | 18,317 synthesized cells, the 16 revision tie cells among them; 24,848 placed with tree, repair and scan; spare cells counted apart: 2,431 in 143 groups (1,859 logic cells, 572 ties, 29,578 um2) | `release-2.0` |
+| spare cells | a group within reach of every standard-cell site | every row site sampled within 150 um of a group's centre, every spare fixed, tied and with its output open, every cell within 42.5 um of its group's centre (`make check-floorplan` on the routed partition) | `release-2.0` |
+| revision | changeable by metal and vias, the same in RTL, netlists and layout | 0x03 read by the bench on the RTL and on both netlists (bench, gatesim), and from the routed layout's tie pairs | `release-2.0` |
+| metal fix margin | a fix at the spares' reach takes about 0.8 ns of setup | 1 of 7,851 `clk` endpoints keeps less than 0.9 ns (`u_conn_ctrl_3/sram_din[63]`, +0.877 ns) | `release-2.0` (`make latency-note` at ac66e26) |
+| outline, pads, layers | as release 1.0 | 910 x 3,234 um and 1,610 x 3,944 um; pins, pads and package as 1.0; no signal wire above Metal5 | `release-2.0` |
+| scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist; the 143 spare flops in no chain | `release-2.0` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.060% (0.715 mV), `kx_chip` 0.417% (5.0 mV) at 55.8 mW | `release-2.0` |
+| DC electromigration | supply pads and ring within the technology's limits | core grids: worst segment 33.6% of its limit (a TopVia2 cut), supply pads up to 19.8 mA; I/O supply: 28.6 mA in all at the fast corner, a single IOVSS pad 12.5% of its metal's limit, the ring 0.9%, the whole current through one pad 24.6% | `release-2.0` (`make em-check`) |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `release-2.0` |
+| seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's fill in the top's free area | `release-2.0` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 24 of 30 (80%), control 20 of 20 | `release-2.0` |
+| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-2.0` |
+| repeatable build | | two clean builds side by side give the same database at every stage of both levels (md5 of each database; GDS and SPEF without their dates) | `release-2.0`, `signoff-10` |
 
 ## Release 1.1.1
 
@@ -151,7 +185,7 @@ which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,desi
 
     make signoff KX_RUN=name
 
-rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 110 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
+rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 125 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
 
 Other targets:
 

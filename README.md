@@ -23,7 +23,7 @@ The scripts of 1.0 and 1.1 built databases that differed from build to build, fr
 
 Release 2.0 is commit 6bb2128. Its RTL holds the change of 1.1, so `out_fp` stays high through both nibbles of column 0, and the ID register reads revision 0x03 from a tiehi and tielo pair per bit, which a change of metal and vias alone can step (doc/specification.rst, Revisions and metal fixes). The partition carries 143 groups of spare cells for metal fixes, fixed in its rows before global placement, and its flow leaves at least +0.05 ns of hold and +0.10 ns of setup slack, both now goals of its sign-off (doc/floorplan.rst). Pins, outline, pads, clocks, modes and the locked limits are those of 1.0.
 
-`make signoff KX_RUN=release-2.0 SIGNOFF_ARGS=--record` on a clean checkout of it, with an empty build folder, is its release run (runs/release-2.0.rst), and every figure in the table below comes from that run. Its top's fill step was stopped once by the machine's out-of-memory killer while two other builds ran, and the top's targets were run again in the same build folder, and gave the same files as the build beside it. `make signoff KX_RUN=signoff-10` ran on a second clean checkout of the same commit, and `make compare-builds` found every database of both levels the same file in the two builds. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 24 of 30 where the bar is 26 (see Open items), and every other check passed. Every one of the project's own checks passed, the spare and revision rules of `make check-floorplan` on the routed partition included.
+`make signoff KX_RUN=release-2.0 SIGNOFF_ARGS=--record` on a clean checkout of it, with an empty build folder, is its release run (runs/release-2.0.rst), and every figure in the table below comes from that run. Its top's fill step was stopped once by the machine's out-of-memory killer while two other builds ran, and the top's targets were run again in the same build folder, and gave the same files as the build beside it. `make signoff KX_RUN=signoff-10` ran on a second clean checkout of the same commit, and `make compare-builds` found every database of both levels the same file in the two builds. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 24 of 30 where the bar is 26 (see Open items), and every other check passed. Every one of the project's own checks passed, and `make check-floorplan` with its spare and revision rules passed on the routed partition as well.
 
 ### Targets and measured results of release 2.0
 
@@ -257,7 +257,7 @@ The views of 1.1 and 1.1.1 are written by `make release-1.1` at their commits, i
 
 The partition's draw passed at 26 of 30, exactly its bar, in every 1.x release. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
 
-Clean builds of 1.0 and 1.1 did not repeat, from the clock tree on (runs/repeat-1.rst). The scripts of 1.1.1 fix that: `clock.tcl` orders an SRAM's capture registers and tied leaves by name, the repairs that follow pin access run on one thread, and the thread count is fixed (runs/repeat-2.rst). The figures of 1.0 and 1.1 above stay as their release runs measured them.
+Clean builds of 1.0 and 1.1 did not repeat, from the clock tree on (runs/repeat-1.rst). The scripts of 1.1.1 fix that: `clock.tcl` orders an SRAM's capture registers and tied leaves by name, the repairs that follow pin access run on one thread, and the thread count is fixed (runs/repeat-2.rst). The figures of 1.0 and 1.1 above stay as their release runs measured them. A build on another machine then showed that the global route database also kept pin access lists whose length follows the process's memory layout; 2.0 clears them at the end of that stage, and its two builds gave the same file at every stage (runs/repeat-2.rst).
 
 The bench of release 1.1, now the bench of the head, compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench allowed a window of 1 to 16 `clk` edges for a write to take effect.
 

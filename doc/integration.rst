@@ -11,7 +11,7 @@ Release 2.0 is a new layout of the partition from RTL that holds the change of 1
 - The clock tree is new, with the spare flip-flops on ``clk``, so the clock arcs and the insertion delay of the timing views differ from those of 1.x. The base keeps at least +0.05 ns of hold slack and +0.10 ns of setup slack inside the partition (+0.116 ns and +0.877 ns in ``release-2.0``, runs/release-2.0.rst, where the other figures of 2.0 are given). The partition draws 55.3 mW on the workload, 3.2 mW more than 1.x, most of it in the clock.
 - The revision field can be stepped by a metal fix. A fix of 2.0 changes only the partition's Metal1 to Metal5 and via masks, keeps every pin, and reads revision 0x04 and on. Its views replace those of 2.0 in the same places, and the top's base layers stay as they are.
 
-Release 1.1 changes only the function of ``out_fp`` (high for both nibbles of column 0) and the ID register's revision field (0x02), by an ECO on the routed 1.0 partition (runs/eco-4.rst). Its partition keeps every pin, pin shape, supply strap and the outline of 1.0, and its views stand in the same places under the flow variant ``eco_1_1`` (``build/flow/results/ihp-sg13g2/kx_core/eco_1_1/views/``), collected with the chip's in ``build/views_1_1`` by ``make release-1.1``. The figures below are those of ``release-1.0``; runs/release-1.1.rst gives those of 1.1. A top that integrated the 1.0 views needs only the new views and GDS.
+Release 1.1 changes only the function of ``out_fp`` (high for both nibbles of column 0) and the ID register's revision field (0x02), by an ECO on the routed 1.0 partition (runs/eco-4.rst). Its partition keeps every pin, pin shape, supply strap and the outline of 1.0, and its views stand in the same places under the flow variant ``eco_1_1`` (``build/flow/results/ihp-sg13g2/kx_core/eco_1_1/views/``), collected with the chip's in ``build/views_1_1`` by ``make release-1.1`` at its commit (c86fc25; the target and the ECO's files left the head with 2.0). The figures below are those of ``release-1.0``; runs/release-1.1.rst gives those of 1.1. A top that integrated the 1.0 views needs only the new views and GDS.
 
 Release 1.1.1 is the design of 1.1, built by scripts that give the same database on every build. Its partition has another clock tree than that of ``release-1.0``, so its clock arcs, hold margins and the figures below that come from the tree differ slightly (runs/release-1.1.1.rst gives them). The pins, pin shapes, supply straps and outline are those of 1.0. Take the views and GDS of 1.1.1 from ``build/views_1_1`` of its release run.
 

@@ -35,6 +35,19 @@ netlist, SDC, the GDS with its dates set aside, the SPEF and views without their
 report's timing lines), the second the top, its views and its filled GDS included. ``5_1_grt.odb`` is
 16414254 in both, with the cells' pin access cleared (runs/repeat-2.rst), and ``6_final.odb`` c2823061.
 
+A build on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before 2.0, a clean checkout of 739afda (the scripts of release 1.1.1) was built with ``make release-1.1`` on
+another machine with an empty build folder. It gave the file of runs/repeat-2.rst at every stage of both
+levels except one: ``5_1_grt.odb`` was 9246e7cd where the builds here had b3d8b804. ``5_2_route.odb``
+(c020f2cf), ``6_final.odb`` (bc5613aa), every database of the top, the ECO's sign-off figures and verdicts
+(``kx_core_eco`` SIGNOFF PASS, setup +0.271 ns, hold +0.073 ns, 15 cells added, 84 nets rerouted;
+``kx_chip_eco`` OPEN on 25 of 30 mutants) and the board timing sheet agreed with ``release-1.1.1``. The
+difference is the cells' pin access lists, which follow the process's memory layout; 6bb2128 clears them at
+the end of the global route stage, and detailed routing computes them again (runs/repeat-2.rst). 2.0 was
+not built on another machine.
+
 Verdicts
 ~~~~~~~~
 
@@ -175,5 +188,5 @@ Not checked
 ~~~~~~~~~~~
 
 No metal fix has been made on 2.0, so the reach, the fix's setup cost and the antenna rule for a fix rest
-on the floorplan note's derivation and the reviewer's timing of single cells, not on a routed fix. The
-build on another machine was not repeated for 2.0; the two builds here ran on one machine.
+on the floorplan note's derivation and the reviewer's timing of single cells, not on a routed fix.
+The two 2.0 builds ran on one machine.

@@ -66,20 +66,34 @@ if {$mode eq "func"} {
 }
 
 # Host interface, 40% of the SPI period each way, and the tester's 10 ns in shift
+# In mode 0 the host changes spi_mosi and spi_cs_n on the falling edge, so their budget counts from it.
 if {$mode eq "func"} {
   set spi_budget [expr {0.4 * [get_property [get_clocks spi_sclk] period]}]
+  set_input_delay -clock spi_sclk -clock_fall -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 } else {
   set spi_budget 10.0
+  set_input_delay -clock spi_sclk -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 }
-set_input_delay -clock spi_sclk -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sclk -max $spi_budget [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+if {$mode eq "func"} {
+  # The pad's enable follows spi_cs_n without a register. Give that path 9 periods: spi_miso carries no
+  # defined value before the 9th rising edge after spi_cs_n falls, the first turnaround bit of a read.
+  set_multicycle_path -setup 9 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+  set_multicycle_path -hold 8 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+  # spi_cs_n is the SPI registers' asynchronous reset. It falls only while spi_sclk idles low, at least one
+  # period after the last falling edge, so its release never meets a falling edge, as the budget from the
+  # falling edge would have it. Leave out its removal check at the falling-edge registers.
+  set_false_path -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+}
 
 # Reset and interrupt
 if {$mode eq "func"} {
-  # rst_n is asserted asynchronously and released through kx_reset_sync inside the partition, so bound it
-  # like a crossing. The bound is set on the port, since the partition's pins are hierarchical in a flat run.
+  # rst_n is asserted asynchronously and released through kx_reset_sync in the partition's clk and line_clk
+  # domains, while the SPI shifter takes it directly, so bound it like a crossing. The bound is set on the
+  # port, since the partition's pins are hierarchical in a flat run.
   set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }

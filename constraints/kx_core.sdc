@@ -14,6 +14,8 @@
 #   output max  = chip max + d_clk(slow, late) + d_out(slow, late) + L(max)
 #   output min  = chip min + d_clk(fast, early) + d_out(fast, early) + L(min)
 #
+# An input timed from the falling clock edge takes the clock pad's fall delay as d_clk.
+#
 # The routed tree lies well inside that range: line_clk registers arrive at 0.60 ns (fast) to 1.36 ns
 # (slow) on average, spi_sclk registers at 0.37 to 0.85 ns.
 #
@@ -29,8 +31,8 @@
 #                                   min  2.0 + 0.039 - 0.043 - 2.5 = -0.6
 #   out_data, out_fp     line_clk   max 13.7202 + 0.107 + 4.523 + 2.5 = 20.9
 #                                   min  0.0 + 0.039 + 1.433 + 0   = 1.4
-#   spi_mosi, spi_cs_n   spi_sclk   max 80.0 + 0.776 - 0.097 - 0   = 80.7
-#                                   min  0.0 + 0.039 - 0.043 - 2.5 = -2.6
+#   spi_mosi, spi_cs_n   spi_sclk   max 80.0 + 0.776 - 0.702 - 0   = 80.1  (falling edge)
+#                        (fall)     min  0.0 + 0.039 - 0.322 - 2.5 = -2.8
 #   spi_miso, _en        spi_sclk   max 80.0 + 0.107 + 4.668 + 2.5 = 87.3
 #                                   min  0.0 + 0.039 + 0.796 + 0   = 0.8
 
@@ -160,10 +162,19 @@ set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set spi_outputs [get_ports {spi_miso spi_miso_en}]
 set spi [at_mean_arrival spi_sclk]
 if {$mode eq "func"} {
-  set_input_delay {*}$spi -max 80.7 $spi_inputs
-  set_input_delay {*}$spi -min -2.6 $spi_inputs
+  # SPI mode 0: the host changes both inputs on the falling edge
+  set_input_delay {*}$spi -clock_fall -max 80.1 $spi_inputs
+  set_input_delay {*}$spi -clock_fall -min -2.8 $spi_inputs
   set_output_delay {*}$spi -max 87.3 $spi_outputs
   set_output_delay {*}$spi -min 0.8 $spi_outputs
+  # spi_miso_en follows spi_cs_n without a register. Give that path 9 periods: spi_miso carries no defined
+  # value before the 9th rising edge after spi_cs_n falls, the first turnaround bit of a read.
+  set_multicycle_path -setup 9 -from [get_ports spi_cs_n] -to [get_ports spi_miso_en]
+  set_multicycle_path -hold 8 -from [get_ports spi_cs_n] -to [get_ports spi_miso_en]
+  # spi_cs_n is the SPI registers' asynchronous reset. It falls only while spi_sclk idles low, at least one
+  # period after the last falling edge, so its release never meets a falling edge, as the budget from the
+  # falling edge would have it. Leave out its removal check at the falling-edge registers.
+  set_false_path -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
 } else {
   set_input_delay {*}$spi -max 20.0 $spi_inputs
   set_input_delay {*}$spi -min 0.0 $spi_inputs
@@ -173,7 +184,8 @@ if {$mode eq "func"} {
 
 # Reset and interrupt
 if {$mode eq "func"} {
-  # rst_n is asserted asynchronously and released through kx_reset_sync in each domain, so bound it like a crossing
+  # rst_n is asserted asynchronously and released through kx_reset_sync in the clk and line_clk domains, and
+  # the SPI shifter takes it directly, so bound it like a crossing
   set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }

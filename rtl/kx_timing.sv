@@ -195,9 +195,10 @@ module kx_timing (
     end else begin
       locked <= locked_next;
       align_err <= (state == RUN) && !line_reset && rx_pop && rx_flag && !flag_in_place;
-      // Count columns from the flag that locks the stream; a later flag only checks the alignment
+      // Restart the column count on the flag that locks the stream and on every flag in its place, since the
+      // receiver drops the column that a frame pulse cuts short. A flag out of place leaves the count running.
       if (rx_pop) begin
-        if (rx_flag && !locked) begin
+        if (rx_flag && (!locked || flag_in_place)) begin
           rx_column <= 9'd1;
         end else begin
           rx_column <= (rx_column == 9'd269) ? 9'd0 : rx_column + 9'd1;

@@ -15,6 +15,8 @@ CORNERS = {"slow_1p08V_125C": "slow", "fast_1p32V_m40C": "fast"}
 # constraint's external delay or bound, and the requirement. Kinds:
 #   setup_in  setup time before the next edge, period - delay - slack, at most period - delay
 #   hold_in   hold time after the edge, delay - slack, at most the minimum input delay
+#   latest_in latest change after the falling edge, delay + slack, at least the maximum input delay
+#   first_in  earliest change after the falling edge, delay - slack, at most the minimum input delay
 #   valid_out output valid after the edge, period - delay - slack, at most period - delay
 #   hold_out  output held after the edge, slack, at least 0
 #   bound     delay within a max-delay bound, bound - slack
@@ -25,8 +27,8 @@ CHECKS = [
     ("line_in", "hold", "func", "input hold time", "hold_in", "line_clk", 25.7202, 2.0),
     ("line_out", "setup", "func", "output valid", "valid_out", "line_clk", 25.7202, 13.7202),
     ("line_out", "hold", "func", "output hold (minimum output delay)", "hold_out", "line_clk", 25.7202, 0.0),
-    ("spi_in", "setup", "func", "input setup time", "setup_in", "spi_sclk", 200.0, 80.0),
-    ("spi_in", "hold", "func", "input hold time", "hold_in", "spi_sclk", 200.0, 0.0),
+    ("spi_in", "setup", "func", "latest change after the falling edge", "latest_in", "spi_sclk", 200.0, 80.0),
+    ("spi_in", "hold", "func", "earliest change after the falling edge", "first_in", "spi_sclk", 200.0, 0.0),
     ("spi_out", "setup", "func", "output valid", "valid_out", "spi_sclk", 200.0, 80.0),
     ("spi_out", "hold", "func", "output hold (minimum output delay)", "hold_out", "spi_sclk", 200.0, 0.0),
     ("spi_release", "disable", "func", "disable time from ``spi_cs_n`` rise", "pin_delay", None, None, None),
@@ -51,11 +53,13 @@ SECTIONS = [
      "of hold. Outputs must be valid within 12 ns of the edge into 10 pF, and may change at the edge "
      "at the earliest."),
     ("Host interface", ["spi_in", "spi_out", "spi_release"],
-     "SPI runs in mode 0 at 5 MHz (200 ns). ``spi_mosi`` and ``spi_cs_n`` change up to 40% of the period "
-     "(80 ns) after the rising edge of ``spi_sclk``, which leaves 120 ns of setup before the next rising "
-     "edge. ``spi_miso`` changes on the falling edge and must be valid 80 ns before the next rising edge, "
-     "that is within 120 ns of the rising edge before it, into 5 pF. Note that the worst input path can "
-     "end on a falling-edge register, and the worst output path can start at ``spi_cs_n``. "
+     "SPI runs in mode 0 at 5 MHz (200 ns). The host changes ``spi_mosi`` and ``spi_cs_n`` on the falling "
+     "edge of ``spi_sclk``, at most 40% of the period (80 ns) after it, which leaves 20 ns before the next "
+     "rising edge. The first two rows give the latest and the earliest change after the falling edge that "
+     "the chip accepts, each against its own worst path, which can end on a register of either edge. "
+     "``spi_miso`` changes on the falling edge and must be valid 80 ns before the next rising edge, "
+     "that is within 120 ns of the rising edge before it, into 5 pF. Note that the worst output path can "
+     "start at ``spi_cs_n``. "
      "The enable of the ``spi_miso`` pad follows ``spi_cs_n`` without a register. The last two rows give "
      "the delay from ``spi_cs_n`` at its pin to ``spi_miso`` at its pin through the pad's three-state arcs, "
      "the longest at the slow corner and the shortest at the fast corner. The disable time ends when the "
@@ -138,6 +142,11 @@ def figure(check, row, path):
             fail(f"{where} launched at {row['launch_edge']} {row['launch_time']}, not at the rise of {clock}")
         if abs(number(row, "external", path) - value) > 1e-4:
             fail(f"{where} input delay {row['external']} ns, the requirement gives {value} ns")
+    elif kind in ("latest_in", "first_in"):
+        if row["launch_edge"] != f"{clock}/fall" or abs(number(row, "launch_time", path) - period / 2) > 1e-4:
+            fail(f"{where} launched at {row['launch_edge']} {row['launch_time']}, not at the fall of {clock}")
+        if abs(number(row, "external", path) - value) > 1e-4:
+            fail(f"{where} input delay {row['external']} ns, the requirement gives {value} ns")
     elif kind in ("valid_out", "hold_out"):
         edge_time = period if kind == "valid_out" else 0.0
         if row["capture_edge"] != f"{clock}/rise" or abs(number(row, "capture_time", path) - edge_time) > 1e-4:
@@ -154,6 +163,10 @@ def figure(check, row, path):
     if kind == "setup_in":
         return period - value - slack, period - value, "max", row["start"]
     if kind == "hold_in":
+        return value - slack, value, "max", row["start"]
+    if kind == "latest_in":
+        return value + slack, value, "min", row["start"]
+    if kind == "first_in":
         return value - slack, value, "max", row["start"]
     if kind == "valid_out":
         return period - value - slack, period - value, "max", row["end"]

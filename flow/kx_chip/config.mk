@@ -54,6 +54,7 @@ export MAKE_TRACKS = $(KX_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(KX_ROOT)/flow/lib/fastroute.tcl
 export TAPCELL_TCL = $(KX_ROOT)/flow/kx_chip/rows.tcl
 export PDN_TCL = $(KX_ROOT)/flow/kx_chip/pdn.tcl
+export POST_PDN_TCL = $(KX_ROOT)/flow/kx_chip/ring.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

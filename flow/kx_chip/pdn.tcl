@@ -10,11 +10,12 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core ring in the gap between the pads and the partition, fed from the core supply pads.
-# pdngen draws each side in its layer's direction, so the north and south sides are TopMetal2 and the
-# east and west sides TopMetal1. The gap is 30 um, of which the core area's margin takes 3.78 um.
+# Build the core ring in the gap between the pads and the partition, fed from the pad ring's core rails.
+# pdngen draws the east and west sides on TopMetal1, which ring.tcl then moves to TopMetal2. The gap is
+# 30 um, of which the core area's margin takes 3.78 um. The ring stands 6 um off the core area, so that a
+# strap that drops under the inner side lands again before the partition's edge.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 -core_offsets 2.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 -core_offsets 6.0 -connect_to_pads
 
 # Cross the partition with TopMetal2 straps from ring to ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 100.0 -offset 30.0 -extend_to_core_ring

@@ -44,7 +44,7 @@ revision  release  ``out_fp``
 0x03      2.0      high for two line clocks, together with both nibbles of column 0
 ========  =======  ===================================================================
 
-In every revision the pulse rises with the high nibble and trails ``in_fp`` by two rows (1,080 line clocks) plus a fixed delay of 24 line clocks at most, whatever the connection map. ``out_fp`` is low in every other line clock. Revisions 0x02 and later hold the pulse through the whole byte because a downstream framer may sample it once per byte, on the edge of either nibble. A reset that takes effect between the two nibbles ends the pulse after one line clock.
+In every revision the pulse rises with the high nibble and trails ``in_fp`` by two rows (1,080 line clocks) plus a delay of at most 24 line clocks, set at each alignment and fixed until the next, whatever the connection map. ``out_fp`` is low in every other line clock. Revisions 0x02 and later hold the pulse through the whole byte because a downstream framer may sample it once per byte, on the edge of either nibble. A core soft reset that takes effect between the two nibbles ends the pulse after one line clock, and a line soft reset or ``rst_n`` ends it at once.
 
 On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
 
@@ -92,7 +92,7 @@ any register                     3     the register takes the new value, both as
 STATUS, IRQ_EN                   4     ``irq_n`` follows the cleared bits or the new enables
 CTRL.LINE_RESET to 1             3     ``out_data`` goes to all ones and ``out_fp`` to 0 just after the
                                        edge, without waiting for ``line_clk``
-CTRL.CORE_RESET to 1             3     INIT reads 1 and RESULT reads NONE. ``out_data`` goes to all ones
+CTRL.CORE_RESET to 1             3     INIT reads 1, BUSY reads 0 and RESULT reads NONE. ``out_data`` goes to all ones
                                        and ``out_fp`` to 0 on the first rising edge of ``line_clk`` after
                                        this edge
 PORT_EN                          3     the ports follow at the first row boundary of the core after this
@@ -166,6 +166,8 @@ bit    name             access  set when
 6      ALIGN            W1C     an ingress frame flag arrived away from its expected place
 =====  ===============  ======  ===================================================================
 
+A bit that is set on the edge of its clear stays set.
+
 ``irq_n`` is low while any of STATUS bits 2 to 6 is set together with the same bit of IRQ_EN. It comes from a register, so it changes on the ``clk`` edge after the STATUS or IRQ_EN bit that sets or clears it, and ``rst_n`` low sets it high at once. It is driven by a 16 mA pad and settles within 8.5 ns of the ``clk`` edge at the register that changes it, into 5 pF. The host samples it at its own time. The board timing sheet also gives its delay from the edge at the ``clk`` pin.
 
 REQUEST
@@ -181,14 +183,14 @@ bits     field         meaning
 7:0      OUT_COL       output TU-12 column (0 to 251)
 =======  ============  ===============================================
 
-A read returns the value last written. A write is taken as follows, in this order:
+A read returns all 32 bits last written, the unused ones included. A write is taken as follows, in this order:
 
 1. While INIT is 1, the request is refused: REFUSED_INIT is set, and RESULT and BUSY do not change.
 2. While BUSY is 1, the request is refused: REFUSED_BUSY is set, and the running request and RESULT do not change.
 3. If IN_COL or OUT_COL is above 251, the request ends with RANGE without a scan, on the edges that Write timing gives.
 4. Otherwise the request starts: BUSY is set, RESULT shows PENDING with its start slot, and the scan runs as the specification describes.
 
-When a request ends, BUSY clears, RESULT holds the outcome and DONE is set. A request that was started is never refused later. Counted from the 40th rising edge of ``spi_sclk`` of its write to the ``clk`` edge on which ``irq_n`` shows DONE, a connect ends within 1512/n slot periods plus 30 cycles, and a disconnect within 1,552 cycles (0.95 and 0.96 rows with three path-test units).
+When a request ends, BUSY clears and RESULT takes the outcome on one ``clk`` edge, and DONE is set on the next. A request whose edge 3 is the edge on which BUSY clears therefore starts, and one whose edge 3 comes one edge earlier is refused. A request that was started is never refused later. Counted from the 40th rising edge of ``spi_sclk`` of its write to the ``clk`` edge on which ``irq_n`` shows DONE, a connect ends within 1512/n slot periods plus 30 cycles, and a disconnect within 1,552 cycles (0.95 and 0.96 rows with three path-test units).
 
 RESULT
 ~~~~~~
@@ -203,7 +205,7 @@ bits     field   meaning
 26:18    START   first slot of the scan
 =======  ======  ======================================================
 
-SLOT, PLANE and PATH are 0 unless CODE is OK, and PATH is 0 for a disconnect. When a scan finds both a word with bad parity and the output column in use, the result is PARITY.
+SLOT, PLANE and PATH are 0 unless CODE is OK, and START is 0 for RANGE. PATH is 0 for a disconnect. When a scan finds both a word with bad parity and the output column in use, the result is PARITY.
 
 =====  ==============  ============================================================================
 code   name            meaning
@@ -223,7 +225,7 @@ The core soft reset sets RESULT to NONE.
 PARITY_SLOT
 ~~~~~~~~~~~
 
-Bits 8:0 hold the slot and bits 11:10 the slice of the first parity error found while STATUS.PARITY was clear. Bit 12 is 0 if the fabric read found it and 1 if the route search did.
+Bits 8:0 hold the slot and bits 11:10 the slice (the lowest, if several slices fail in one read) of the first parity error found while STATUS.PARITY was clear. Bit 12 is 0 if the fabric read found it and 1 if the route search did.
 
 DIAG_SEL, DIAG_LO and DIAG_HI
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +255,10 @@ disconnect fill against writes already in the pipeline      the fill starts at l
                                                             row after DONE the column sends 0xFF
 request or disconnect on a disabled port                    carried out as on an enabled port; the fill of a disabled pair runs
                                                             because its clock gate stays open while the fill is pending
-CTRL.CORE_RESET during a request                            the request is abandoned, RESULT returns to NONE
+CTRL.CORE_RESET during a request                            the request is abandoned without DONE, RESULT returns to NONE. A
+                                                            request whose BUSY cleared before edge 3 of the CTRL write sets DONE
+                                                            on the next edge, on edge 3 at the latest. One that would end on
+                                                            edge 3 or later is abandoned
 diagnostic read during a write-back                         the write-back goes first; DIAG_LO and DIAG_HI show the word after it
 write to PORT_EN                                            takes effect at the next row boundary
 a word with bad parity                                      its egress writes are blocked in every pass, PARITY is set, and a scan
@@ -269,7 +274,8 @@ reset               what you see
 ``rst_n``           everything restarts. Registers return to their reset values. The transmitter drives all ones until the
                     core has initialized, aligned and sent two entries. SPI transfers can start as soon as ``rst_n`` is high.
 CTRL.LINE_RESET     while it is 1, ``out_data`` is all ones, ``out_fp`` is 0 and ingress data are ignored. After it returns
-                    to 0, the receiver waits for the next ``in_fp``, the transmitter restarts at the next entry from the
+                    to 0, the receiver waits for the next ``in_fp`` sampled on the third or a later rising edge of
+                    ``line_clk`` after edge 3 of the write, the transmitter restarts at the next entry from the
                     core, and the core relocks on the next frame flag. Rows that were not received completely are sent as
                     0xFF on every TU-12 column. Connections and registers are kept.
 CTRL.CORE_RESET     while it is 1, and during the initialization that follows, INIT is 1, requests are refused and the
@@ -278,7 +284,7 @@ CTRL.CORE_RESET     while it is 1, and during the initialization that follows, I
 ``spi_cs_n`` high   aborts the SPI transfer in progress; nothing is written. The next transfer can start at once.
 ==================  ====================================================================================================
 
-No port accepts a transfer while the logic behind it is in reset or initializing. The first access allowed after each reset is: an SPI transfer whose ``spi_cs_n`` falls in the first SPI period after ``rst_n`` rises or after a transfer was aborted; a request once INIT reads 0; line data from the first ``in_fp`` after LINE_RESET returns to 0.
+No port accepts a transfer while the logic behind it is in reset or initializing. The first access allowed after each reset is: an SPI transfer whose ``spi_cs_n`` falls in the first SPI period after ``rst_n`` rises or after a transfer was aborted; a request once INIT reads 0; line data from the first ``in_fp`` sampled on the third or a later rising edge of ``line_clk`` after edge 3 of the write that clears LINE_RESET. An ``in_fp`` sampled on either of the first two edges is ignored, because the line domain is still leaving reset through its synchronizer, and the stream then relocks a frame later.
 
 Test mode
 ---------

@@ -187,10 +187,10 @@ chip:
 	scripts/chip_fill.sh $(CHIP_RESULTS)/6_final.gds $(CHIP_RESULTS)/kx_chip.gds
 
 # Signal wiring layers of the routed chip: its ports stand on the bond pads' TopMetal2, and no signal
-# wire may run above Metal5
+# wire may run above Metal5. The core ring must be TopMetal2 on every side.
 CHIP_LAYERS_ODB ?= $(CHIP_RESULTS)/6_final.odb
 chip-layers:
-	KX_ODB=$(CHIP_LAYERS_ODB) KX_TOP_LAYER=Metal5 openroad -exit -no_splash -log $(CHIP_LOGS)/signal_layers.log \
+	KX_ODB=$(CHIP_LAYERS_ODB) KX_TOP_LAYER=Metal5 KX_RING_LAYER=TopMetal2 openroad -exit -no_splash -log $(CHIP_LOGS)/signal_layers.log \
 	  scripts/signal_layers.tcl > /dev/null; result=$$?; grep '^signal_layers' $(CHIP_LOGS)/signal_layers.log; exit $$result
 
 chip-image:

@@ -42,16 +42,19 @@ revision  release  ``out_fp``
 0x01      1.0      high for one line clock, together with the high nibble of column 0
 0x02      1.1      high for two line clocks, together with both nibbles of column 0
 0x03      2.0      high for two line clocks, together with both nibbles of column 0
+0x04      3.0      high for two line clocks, together with both nibbles of column 0
 ========  =======  ===================================================================
 
 In every revision the pulse rises with the high nibble and trails ``in_fp`` by two rows (1,080 line clocks) plus a delay of at most 24 line clocks, set at each alignment and fixed until the next, whatever the connection map. ``out_fp`` is low in every other line clock. Revisions 0x02 and later hold the pulse through the whole byte because a downstream framer may sample it once per byte, on the edge of either nibble. A core soft reset that takes effect between the two nibbles ends the pulse after one line clock, and a line soft reset or ``rst_n`` ends it at once.
 
 On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
 
+An ``in_fp`` one line clock away from its place in the frame moves the frame, and the columns follow it. When the frame moves one line clock earlier, the last column of the row that the move cuts short is not received, and its connections may carry a wrong byte for that row. An ``in_fp`` further from its place sets ALIGN. A single stray pulse leaves the columns in place once the regular pulses return, and the rows between it and the next regular pulse may carry wrongly paired nibbles. After a move of a column or more, realign with CTRL.CORE_RESET.
+
 SPI
 ---
 
-The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. The first ``spi_sclk`` rising edge must follow the falling edge of ``spi_cs_n`` by at least half an SPI period, and ``spi_cs_n`` must stay high for at least one SPI period between transfers. Input delays of up to 40% of the SPI period are met on ``spi_mosi`` and ``spi_cs_n``, and ``spi_miso`` is valid 40% of the period before the next rising edge, into 5 pF.
+The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. The first ``spi_sclk`` rising edge must follow the falling edge of ``spi_cs_n`` by at least half an SPI period, and ``spi_cs_n`` must stay high for at least one SPI period between transfers. ``spi_mosi`` and ``spi_cs_n`` may change from the falling edge of ``spi_sclk`` until 40% of the SPI period after it (80 ns at 5 MHz, which leaves 20 ns before the rising edge), and ``spi_miso`` is valid 40% of the period before the next rising edge, into 5 pF.
 
 A transfer starts with a command byte: bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 are the register address.
 
@@ -117,8 +120,9 @@ addr     name          access  reset        content
 =======  ============  ======  ===========  =====================================================
 0x00     ID            R       0x4B58_rr0n  bits 31:16 0x4B58, bits 15:8 revision (rr),
                                             0x01 in release 1.0, 0x02 in releases 1.1 and
-                                            1.1.1, 0x03 in release 2.0, one more for each
-                                            metal fix of 2.0; bits 3:0 PATH_UNITS (n)
+                                            1.1.1, 0x03 in release 2.0, 0x04 in release
+                                            3.0, one more for each metal fix of 3.0; bits
+                                            3:0 PATH_UNITS (n)
 0x01     CTRL          RW      0            control
 0x02     PORT_EN       RW      0            bit k enables port k (ingress and egress)
 0x03     STATUS        R/W1C   see below    status; writing 1 clears a sticky bit

@@ -53,7 +53,7 @@ module kx_regs #(
   // Revision from tie cells, which a metal fix can change bit by bit
   logic [7:0] revision;
 
-  kx_revision #(.VALUE(8'h03)) u_revision (.revision(revision));
+  kx_revision #(.VALUE(8'h04)) u_revision (.revision(revision));
 
   logic [31:0] id_value;
 

@@ -1,5 +1,6 @@
 # Signal wiring layers of a routed database
-# Reads KX_ODB and KX_TOP_LAYER; fails on any signal or clock wire or via above the top layer
+# Reads KX_ODB, KX_TOP_LAYER and, where the database has a core ring, KX_RING_LAYER; fails on any signal or
+# clock wire or via above the top layer, and on any core ring shape off the ring layer
 read_db $::env(KX_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -34,8 +35,35 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Count the core ring's shapes on each layer
+set ring [dict create]
+set straps [dict create]
+if {[info exists ::env(KX_RING_LAYER)]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        switch [$box getWireShapeType] {
+          RING { dict incr ring [[$box getTechLayer] getName] }
+          STRIPE { dict incr straps [[$box getTechLayer] getName] }
+        }
+      }
+    }
+  }
+  puts "signal_layers: core ring shapes by layer: $ring"
+  puts "signal_layers: straps and pad connections by layer: $straps"
+}
+
 puts "signal_layers: $nets routed signal nets, [dict size $above] with wiring above $::env(KX_TOP_LAYER)"
 puts "signal_layers: $ports port pins above $::env(KX_TOP_LAYER)"
+if {[info exists ::env(KX_RING_LAYER)]} {
+  if {[dict size $ring] == 0} { puts "signal_layers: FAIL, no core ring"; exit 1 }
+  if {[dict keys $ring] ne [list $::env(KX_RING_LAYER)]} {
+    puts "signal_layers: FAIL, core ring shapes off $::env(KX_RING_LAYER)"
+    exit 1
+  }
+}
 if {$nets == 0} { puts "signal_layers: FAIL, no routed signal net"; exit 1 }
 if {[dict size $above] > 0} {
   puts "signal_layers: FAIL, for example [lrange [dict keys $above] 0 4]"

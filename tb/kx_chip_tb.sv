@@ -1274,7 +1274,7 @@ module kx_chip_tb;
       expect_register(ADDR_STATUS, 32'h7F, 32'h1 << STATUS_INIT, "STATUS after reset");
     end
     spi_read(ADDR_ID, value);
-    if (value[31:8] != 24'h4B5803 || value[3:0] < 1 || value[3:0] > 3 || value[7:4] != 0)
+    if (value[31:8] != 24'h4B5804 || value[3:0] < 1 || value[3:0] > 3 || value[7:4] != 0)
       fail($sformatf("ID reads %08x", value));
     else
       path_units = value[3:0];
@@ -1815,7 +1815,7 @@ module kx_chip_tb;
 
     // read cut in its data bits, then a read
     spi_transfer({1'b0, ADDR_ID, 40'h0}, 48, 30, received);
-    expect_register(ADDR_ID, 32'hFFFF_FFF0, 32'h4B58_0300, "ID after an aborted read");
+    expect_register(ADDR_ID, 32'hFFFF_FFF0, 32'h4B58_0400, "ID after an aborted read");
 
     // bits after the 40th are ignored
     spi_transfer({1'b1, ADDR_IRQ_EN, 32'h04, 8'hFF}, 48, -1, received);

@@ -49,7 +49,7 @@ In every revision the pulse rises with the high nibble and trails ``in_fp`` by t
 
 On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
 
-An ``in_fp`` one line clock away from its place in the frame moves the frame, and the columns follow it. When the frame moves one line clock earlier, the last column of the row that the move cuts short is not received, and its connections may carry a wrong byte for that row. An ``in_fp`` further from its place sets ALIGN. A single stray pulse leaves the columns in place once the regular pulses return, and the rows between it and the next regular pulse may carry wrongly paired nibbles. After a move of a column or more, realign with CTRL.CORE_RESET.
+An ``in_fp`` one line clock away from its place in the frame moves the frame, and the columns follow it, while ``out_fp`` keeps its time, so its delay after ``in_fp`` changes by one line clock. When the frame moves one line clock earlier, the last column of the row that the move cuts short is not received, and its connections may carry a wrong byte for that row. An ``in_fp`` further from its place sets ALIGN. A single stray pulse leaves the columns in place once the regular pulses return, and the rows between it and the next regular pulse may carry wrongly paired nibbles. After a move of a column or more, realign with CTRL.CORE_RESET.
 
 SPI
 ---

@@ -231,7 +231,7 @@ The receive FIFO has 4 entries of 65 bits and Gray-coded pointers. The core take
 
 In every core row after alignment, ``kx_timing`` reads out column c of the egress banks at row cycle 6c+2 and sends one entry per column to ``kx_line_tx`` through the transmit FIFO (4 entries of 65 bits, Gray pointers). Columns 0 to 17 carry 0x00. The frame flag is set on column 0 of core row 2, which carries ingress row 0. ``kx_line_tx`` starts reading once the FIFO holds two entries, then takes one entry every two line clocks and launches the high nibble and then the low nibble on ``out_data``. For a flagged entry ``out_fp`` is high with both nibbles. Revision 0x01 (release 1.0) raised it with the high nibble alone, and the revision field of the ID register tells the two behaviours apart. Before it starts, it drives all ones on ``out_data`` and 0 on ``out_fp``. A transmitter that finds the FIFO empty stops in the same way and starts again once the FIFO holds two entries. A write into either FIFO while it holds 4 entries is dropped, and the four oldest entries are kept.
 
-The egress frame pulse therefore trails the ingress pulse by two rows plus a delay of at most 24 line clocks, set at each alignment and fixed until the next, whatever the connection map.
+The egress frame pulse therefore trails the ingress pulse by two rows plus a delay of at most 24 line clocks, set at each alignment and fixed until the next, whatever the connection map. A frame that moves by one line clock without a realignment changes that delay by one line clock.
 
 Resets
 ------

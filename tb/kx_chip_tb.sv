@@ -231,6 +231,9 @@ module kx_chip_tb;
   // the frame that starts in this row is sent without its in_fp
   longint missing_fp_row = -1;
 
+  // the nibble due at this edge is left out, so that every later frame comes one line clock earlier
+  longint skipped_nibble_edge = -1;
+
   always @(posedge line_clk) begin
     longint k;
     longint row;
@@ -245,6 +248,8 @@ module kx_chip_tb;
       core_origin = first_line_edge + (stream_edge + 1) * line_period + CORE_LAG * clk_period;
     end
     #(INPUT_DELAY);
+    if (drive_edge == skipped_nibble_edge)
+      stream_edge--;
     k = drive_edge - stream_edge;
     if (k < 0) begin
       in_data <= '0;
@@ -1398,6 +1403,28 @@ module kx_chip_tb;
     #(OUTPUT_SAMPLE + 1.0);
   endtask
 
+  // stop trusting the output from the first nibble of the egress row that carries ingress row r
+  task automatic break_sync_at_row(longint r);
+    longint frame;
+    longint deadline;
+    longint start;
+    frame = r / FRAME_ROWS;
+
+    // wait for the out_fp that places the row, for two frames at most
+    deadline = capture_edge + 2 * FRAME_LINE_CLOCKS;
+    while (!fp_edge.exists(frame) && capture_edge < deadline)
+      @(posedge line_clk);
+    if (!fp_edge.exists(frame)) begin
+      fail($sformatf("no out_fp of frame %0d to place the egress row of row %0d", frame, r));
+      return;
+    end
+    start = fp_edge[frame] + ROW_LINE_CLOCKS * (r % FRAME_ROWS);
+    if (capture_edge >= start)
+      fail($sformatf("testbench: egress row %0d started before the output was marked untrusted", r));
+    wait_edge(start - 1);
+    break_sync();
+  endtask
+
   // Stop line_clk after the low nibble of a column 0 to 17 of the egress row
   // that starts at row_edge. The transmit FIFO must then hold the next four
   // entries, which come out first when the clock returns, followed by a
@@ -2340,11 +2367,16 @@ module kx_chip_tb;
 
   // A stray in_fp on a high nibble in mid-frame: the receiver restarts its
   // counts but keeps the byte boundaries, the core keeps its row timing and
-  // sets ALIGN, and every byte stays as it was.
+  // sets ALIGN, and every byte stays as it was. A stray in_fp on a low nibble
+  // sets ALIGN, and every column is back in place from the next regular
+  // pulse. A frame that comes one line clock early restarts the columns at
+  // its own pulse without ALIGN.
   task automatic test_align();
     result_t result;
     longint first_row;
     longint stray_row;
+    longint odd_row;
+    longint cut_row;
     bit [31:0] status;
     start_run(1'b0);
     wait_init_done(30);
@@ -2368,10 +2400,39 @@ module kx_chip_tb;
     if (irq_n != 1'b1)
       fail("irq_n low after ALIGN was cleared");
 
-    // the next frame pulses are in place again
-    wait_rows(FRAME_ROWS + 2);
+    // stray pulse on the low nibble of column 100 in row 8 of the same frame
+    odd_row = stray_row + 4;
+    stray_fp_edge = stream_edge + ROW_LINE_CLOCKS * odd_row + 201;
+    align_expected(stray_fp_edge);
+    $display("%0.1f ns: stray in_fp on a low nibble planned in row %0d", $realtime, odd_row);
+    wait_cycle((odd_row + 1) * ROW_CYCLES);
+    if (irq_n != 1'b0)
+      fail("irq_n high after a stray in_fp on a low nibble with ALIGN enabled");
+
+    // The receiver pairs the nibbles wrongly until the next regular pulse, so the egress row that carries the rest
+    // of the row is not judged. Every row from the next frame on must carry its columns in place.
+    break_sync_at_row(odd_row);
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_ALIGN, 32'h1 << STATUS_ALIGN,
+                    "STATUS.ALIGN after the stray pulse on a low nibble");
+    clear_status(32'h1 << STATUS_ALIGN);
+    if (irq_n != 1'b1)
+      fail("irq_n low after ALIGN was cleared");
+
+    // Send the next frame one line clock early. Its in_fp comes in place of
+    // the low nibble of column 269 of row 8. The core keeps its row timing,
+    // so the bench's core time stays.
+    cut_row = odd_row + FRAME_ROWS;
+    skipped_nibble_edge = stream_edge + ROW_LINE_CLOCKS * (cut_row + 1) - 1;
+    $display("%0.1f ns: frame after row %0d planned one line clock early", $realtime, cut_row);
+
+    // the egress row of the cut row is not judged
+    break_sync_at_row(cut_row);
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_ALIGN, 32'h0,
+                    "STATUS.ALIGN after the frame came one line clock early");
     drain(2);
-    require_checked(first_row, current_row() - 6, "rows around the stray in_fp");
+    require_checked(first_row, odd_row - 1, "rows around the stray in_fp on a high nibble");
+    require_checked(odd_row + 1, cut_row - 1, "rows after the stray in_fp on a low nibble");
+    require_checked(cut_row + 1, current_row() - 6, "rows after the frame came one line clock early");
   endtask
 
   // Clock stalls. A stall of clk for two line clocks, made up later by a

@@ -14,7 +14,9 @@
 #   output max  = chip max + d_clk(slow, late) + d_out(slow, late) + L(max)
 #   output min  = chip min + d_clk(fast, early) + d_out(fast, early) + L(min)
 #
-# An input timed from the falling clock edge takes the clock pad's fall delay as d_clk.
+# The SPI inputs count from the falling edge but are captured on the rising one. The partition's clock keeps
+# its edges half a period apart, while the pad delays the falling edge more than the rising one, so their
+# budgets take d_clk of the rising edge as well.
 #
 # The routed tree lies well inside that range: line_clk registers arrive at 0.60 ns (fast) to 1.36 ns
 # (slow) on average, spi_sclk registers at 0.37 to 0.85 ns.
@@ -31,8 +33,8 @@
 #                                   min  2.0 + 0.039 - 0.043 - 2.5 = -0.6
 #   out_data, out_fp     line_clk   max 13.7202 + 0.107 + 4.523 + 2.5 = 20.9
 #                                   min  0.0 + 0.039 + 1.433 + 0   = 1.4
-#   spi_mosi, spi_cs_n   spi_sclk   max 80.0 + 0.776 - 0.702 - 0   = 80.1  (falling edge)
-#                        (fall)     min  0.0 + 0.039 - 0.322 - 2.5 = -2.8
+#   spi_mosi, spi_cs_n   spi_sclk   max 80.0 + 0.776 - 0.097 - 0   = 80.7  (from the falling edge)
+#                                   min  0.0 + 0.039 - 0.043 - 2.5 = -2.6
 #   spi_miso, _en        spi_sclk   max 80.0 + 0.107 + 4.668 + 2.5 = 87.3
 #                                   min  0.0 + 0.039 + 0.796 + 0   = 0.8
 
@@ -163,8 +165,8 @@ set spi_outputs [get_ports {spi_miso spi_miso_en}]
 set spi [at_mean_arrival spi_sclk]
 if {$mode eq "func"} {
   # SPI mode 0: the host changes both inputs on the falling edge
-  set_input_delay {*}$spi -clock_fall -max 80.1 $spi_inputs
-  set_input_delay {*}$spi -clock_fall -min -2.8 $spi_inputs
+  set_input_delay {*}$spi -clock_fall -max 80.7 $spi_inputs
+  set_input_delay {*}$spi -clock_fall -min -2.6 $spi_inputs
   set_output_delay {*}$spi -max 87.3 $spi_outputs
   set_output_delay {*}$spi -min 0.8 $spi_outputs
   # spi_miso_en follows spi_cs_n without a register. Give that path 9 periods: spi_miso carries no defined

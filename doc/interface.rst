@@ -49,12 +49,12 @@ In every revision the pulse rises with the high nibble and trails ``in_fp`` by t
 
 On every enabled port, columns 0 to 17 of every egress row are 0x00. A TU-12 column with a connection carries the byte that its input column carried two rows earlier. A TU-12 column without a connection carries 0xFF. While the transmitter has not started (after a reset, see Resets), ``out_data`` is all ones and ``out_fp`` is 0.
 
-An ``in_fp`` one line clock away from its place in the frame moves the frame, and the columns follow it, while ``out_fp`` keeps its time, so its delay after ``in_fp`` changes by one line clock. When the frame moves one line clock earlier, the last column of the row that the move cuts short is not received, and its connections may carry a wrong byte for that row. An ``in_fp`` further from its place sets ALIGN. A single stray pulse leaves the columns in place once the regular pulses return, and the rows between it and the next regular pulse may carry wrongly paired nibbles. After a move of a column or more, realign with CTRL.CORE_RESET.
+An ``in_fp`` one line clock away from the place that the last alignment set moves the frame, and the columns follow it, while ``out_fp`` keeps its time, so its delay after ``in_fp`` changes by one line clock. When the frame moves one line clock earlier, the last column of the row that the move cuts short is not received, and its connections may carry a wrong byte for that row. Every other ``in_fp`` away from its place sets ALIGN and leaves the columns where they are: a second move in the same direction, a move of a column or more, and a stray pulse. Depending on the phase of ``line_clk`` against ``clk``, the receive FIFO may also hand a flag to the core one cycle later or earlier than it did at alignment, and a move of one line clock then sets ALIGN too. After a stray pulse the columns are in place again once the regular pulses return, and the rows between the stray pulse and the next regular pulse may carry wrongly paired nibbles. A stray pulse one line clock after a regular one looks like a move and back, so it sets no ALIGN, and the frame up to the next regular pulse carries wrongly paired nibbles. After ALIGN, realign with CTRL.CORE_RESET.
 
 SPI
 ---
 
-The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. The first ``spi_sclk`` rising edge must follow the falling edge of ``spi_cs_n`` by at least half an SPI period, and ``spi_cs_n`` must stay high for at least one SPI period between transfers. ``spi_mosi`` and ``spi_cs_n`` may change from the falling edge of ``spi_sclk`` until 40% of the SPI period after it (80 ns at 5 MHz, which leaves 20 ns before the rising edge), and ``spi_miso`` is valid 40% of the period before the next rising edge, into 5 pF.
+The host interface is an SPI slave in mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge and change data on the falling edge, most significant bit first. Each transfer is framed by ``spi_cs_n`` low. ``spi_cs_n`` must fall only while ``spi_sclk`` is low, at least one SPI period after the last falling edge of ``spi_sclk``, and the first rising edge must follow it by at least half an SPI period. ``spi_cs_n`` must stay high for at least one SPI period between transfers. ``spi_mosi`` and ``spi_cs_n`` may change from the falling edge of ``spi_sclk`` until 40% of the SPI period after it (80 ns at 5 MHz, which leaves 20 ns before the rising edge), and ``spi_miso`` is valid 40% of the period before the next rising edge, into 5 pF.
 
 A transfer starts with a command byte: bit 7 is 1 for a write and 0 for a read, and bits 6 to 0 are the register address.
 
@@ -285,10 +285,10 @@ CTRL.LINE_RESET     while it is 1, ``out_data`` is all ones, ``out_fp`` is 0 and
 CTRL.CORE_RESET     while it is 1, and during the initialization that follows, INIT is 1, requests are refused and the
                     transmitter drives all ones. All connections are removed, RESULT returns to NONE, and the other
                     registers are kept. Ports carry traffic again once the core has aligned to the next frame flag.
-``spi_cs_n`` high   aborts the SPI transfer in progress; nothing is written. The next transfer can start at once.
+``spi_cs_n`` high   aborts the SPI transfer in progress; nothing is written. The next transfer can start once ``spi_cs_n`` has been high for one SPI period.
 ==================  ====================================================================================================
 
-No port accepts a transfer while the logic behind it is in reset or initializing. The first access allowed after each reset is: an SPI transfer whose ``spi_cs_n`` falls in the first SPI period after ``rst_n`` rises or after a transfer was aborted; a request once INIT reads 0; line data from the first ``in_fp`` sampled on the third or a later rising edge of ``line_clk`` after edge 3 of the write that clears LINE_RESET. An ``in_fp`` sampled on either of the first two edges is ignored, because the line domain is still leaving reset through its synchronizer, and the stream then relocks a frame later.
+No port accepts a transfer while the logic behind it is in reset or initializing. The first access allowed after each reset is: an SPI transfer whose ``spi_cs_n`` falls in the first SPI period after ``rst_n`` rises, or one SPI period after a transfer was aborted; a request once INIT reads 0; line data from the first ``in_fp`` sampled on the third or a later rising edge of ``line_clk`` after edge 3 of the write that clears LINE_RESET. An ``in_fp`` sampled on either of the first two edges is ignored, because the line domain is still leaving reset through its synchronizer, and the stream then relocks a frame later.
 
 Test mode
 ---------

@@ -25,7 +25,7 @@ Row timing in the core
 
 ``kx_timing`` keeps a row cycle counter (0 to 1,619), a row counter (0 to 8) and a half bit that toggles at every row boundary. The half bit is never set from the frame pulse, because a frame has an odd number of rows and a row-number parity would put row 8 and the next row 0 in the same half.
 
-The counters run freely from reset. After initialization (see Resets) the core aligns them once to the ingress stream: the frame flag entry (column 0 of row 0) is taken from the receive FIFO in row cycle 1,617 of row 8, so that core row 0 starts 3 cycles later and ingress column ``c`` of every row is taken near row cycle ``6c - 3``. A later frame flag that is taken within 3 cycles of that position (row cycles 1,614 to 1,622) restarts the ingress column count, as the flag that locked the stream did. A flag further away sets the ALIGN status bit and leaves the count running. The row counters are never moved again, so a host that sees ALIGN must give a core soft reset to realign.
+The counters run freely from reset. After initialization (see Resets) the core aligns them once to the ingress stream: the frame flag entry (column 0 of row 0) is taken from the receive FIFO in row cycle 1,617 of row 8, so that core row 0 starts 3 cycles later and ingress column ``c`` of every row is taken near row cycle ``6c - 3``. A later frame flag restarts the ingress column count, as the flag that locked the stream did, when it is taken within 3 cycles of that position (row cycles 1,614 to 1,619 of row 8 or 0 to 2 of row 0) and the count expects column 0 or is one column short. The flag's own entry is then not written. Any other flag sets the ALIGN status bit and leaves the count running. The count check is needed because entries are taken in phase 0, so two entries 6 cycles apart can both fall in the window. The row counters are never moved again, so a host that sees ALIGN must give a core soft reset to realign.
 
 The fabric pass
 ~~~~~~~~~~~~~~~
@@ -227,7 +227,7 @@ Line side
 
 ``kx_line_rx`` samples ``in_data`` and ``in_fp`` on the rising edge of ``line_clk``. The frame pulse is high in the line clock that carries the high nibble of column 0 of row 0. The receiver counts nibbles, columns and rows from each frame pulse, and after the low nibble of every column it writes one entry into the receive FIFO: the eight bytes of the column (port k in bits 8k+7 to 8k) and a frame flag, which is set for column 0 of row 0. Until it has seen its first frame pulse after a reset it writes nothing. A frame pulse in an unexpected place restarts the counts from it. A pulse in the line clock of a low nibble ends the column in progress without an entry, so the receiver then writes one entry fewer than the row has columns.
 
-The receive FIFO has 4 entries of 65 bits and Gray-coded pointers. The core takes entries as they arrive. After a reset of either side it discards every entry until its own initialization has ended, and then every entry up to the first frame flag (the ingress stream is then locked). It counts columns from the frame flag that locked the stream, writes TU-12 columns 18 to 269 into the ingress banks and discards columns 0 to 17. Every later frame flag that arrives in its place restarts the count, so the columns follow the frame pulse after a move of one line clock, or after a stray pulse once the regular pulses return. A flag away from its place sets ALIGN and does not restart the count, so a stray frame pulse at a high-nibble time does not move the columns, and the rows between a stray pulse and the next regular pulse may carry wrongly paired nibbles. A frame that moves by a whole column or more sets ALIGN, and the host realigns with a core soft reset. A frame whose pulse is missing is counted on from row 8 to row 0 by the receiver's own count, which also sets the frame flag of its column 0.
+The receive FIFO has 4 entries of 65 bits and Gray-coded pointers. The core takes entries as they arrive. After a reset of either side it discards every entry until its own initialization has ended, and then every entry up to the first frame flag (the ingress stream is then locked). It counts columns from the frame flag that locked the stream, writes TU-12 columns 18 to 269 into the ingress banks and discards columns 0 to 17. A later frame flag in its place restarts the count (see Row timing in the core), so the columns follow the frame pulse after a move of one line clock, or after a stray pulse once the regular pulses return. Any other flag sets ALIGN and does not restart the count, so a stray frame pulse at a high-nibble time does not move the columns, and the rows between a stray pulse and the next regular pulse may carry wrongly paired nibbles. A second move in the same direction, or a move of a whole column, sets ALIGN, and the host realigns with a core soft reset. A stray pulse one line clock after a regular one cannot be told from a move and back, so it sets no ALIGN, and the frame up to the next regular pulse carries wrongly paired nibbles. A frame whose pulse is missing is counted on from row 8 to row 0 by the receiver's own count, which also sets the frame flag of its column 0.
 
 In every core row after alignment, ``kx_timing`` reads out column c of the egress banks at row cycle 6c+2 and sends one entry per column to ``kx_line_tx`` through the transmit FIFO (4 entries of 65 bits, Gray pointers). Columns 0 to 17 carry 0x00. The frame flag is set on column 0 of core row 2, which carries ingress row 0. ``kx_line_tx`` starts reading once the FIFO holds two entries, then takes one entry every two line clocks and launches the high nibble and then the low nibble on ``out_data``. For a flagged entry ``out_fp`` is high with both nibbles. Revision 0x01 (release 1.0) raised it with the high nibble alone, and the revision field of the ID register tells the two behaviours apart. Before it starts, it drives all ones on ``out_data`` and 0 on ``out_fp``. A transmitter that finds the FIFO empty stops in the same way and starts again once the FIFO holds two entries. A write into either FIFO while it holds 4 entries is dropped, and the four oldest entries are kept.
 

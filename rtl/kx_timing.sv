@@ -73,6 +73,8 @@ module kx_timing (
   logic        row_locked;
   logic [8:0]  rx_column;
   logic        flag_in_place;
+  logic        flag_taken;
+  logic        column_restart;
 
   logic [7:0]  enable_now;
   logic [7:0]  live_out;
@@ -176,6 +178,12 @@ module kx_timing (
   assign rx_pop = (phase == 2'd0) && rx_valid;
   assign flag_in_place = ((row == 4'd8) && (slot[9:1] == 9'd269)) || ((row == 4'd0) && (slot == 10'd0));
 
+  // Take a flag in its place when the count expects column 0 or is one column short, since the receiver drops
+  // the column that a frame pulse cuts short. Flags in the window come 3 cycles apart but columns 6, so the
+  // count check keeps a stray pulse next to the regular one from restarting the columns.
+  assign flag_taken = flag_in_place && ((rx_column == 9'd269) || (rx_column == 9'd0));
+  assign column_restart = rx_pop && rx_flag && (!locked || flag_taken);
+
   always_comb begin
     locked_next = locked;
     if (state != RUN) begin
@@ -194,11 +202,10 @@ module kx_timing (
       align_err <= 1'b0;
     end else begin
       locked <= locked_next;
-      align_err <= (state == RUN) && !line_reset && rx_pop && rx_flag && !flag_in_place;
-      // Restart the column count on the flag that locks the stream and on every flag in its place, since the
-      // receiver drops the column that a frame pulse cuts short. A flag out of place leaves the count running.
+      align_err <= (state == RUN) && !line_reset && rx_pop && rx_flag && (!flag_in_place || (locked && !flag_taken));
+      // Restart the column count on the flag that locks the stream and on every flag taken in its place
       if (rx_pop) begin
-        if (rx_flag && (!locked || flag_in_place)) begin
+        if (column_restart) begin
           rx_column <= 9'd1;
         end else begin
           rx_column <= (rx_column == 9'd269) ? 9'd0 : rx_column + 9'd1;
@@ -207,7 +214,7 @@ module kx_timing (
     end
   end
 
-  assign ingress_write = rx_pop && locked && (rx_column >= 9'd18);
+  assign ingress_write = rx_pop && locked && !column_restart && (rx_column >= 9'd18);
   assign ingress_column = rx_column[7:0] - 8'd18;
 
   // Sample port enables at row boundaries

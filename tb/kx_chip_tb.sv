@@ -546,6 +546,46 @@ module kx_chip_tb;
     end
   end
 
+  // The SDC leaves out the removal check of spi_cs_n at the falling-edge registers, so every transfer is held
+  // to the host rules that allow it. Each limit allows 1 ps, the time step, for rounding.
+  realtime spi_last_fall = 0;
+  bit spi_clocked = 1'b0;
+  realtime spi_select_rise = 0;
+  realtime spi_select_fall = 0;
+  bit spi_first_rise_due = 1'b0;
+  longint spi_select_falls = 0;
+
+  always @(negedge spi_sclk) begin
+    spi_last_fall = $realtime;
+    spi_clocked = 1'b1;
+  end
+
+  always @(posedge spi_cs_n)
+    spi_select_rise = $realtime;
+
+  // judge each fall of spi_cs_n
+  always @(negedge spi_cs_n) begin
+    if (spi_sclk !== 1'b0)
+      fail("spi_cs_n fell with spi_sclk high");
+    if (spi_clocked && $realtime - spi_last_fall < SPI_PERIOD - 0.001)
+      fail($sformatf("spi_cs_n fell %0.1f ns after the last falling edge of spi_sclk, expected at least %0.1f",
+                     $realtime - spi_last_fall, SPI_PERIOD));
+    if ($realtime - spi_select_rise < SPI_PERIOD - 0.001)
+      fail($sformatf("spi_cs_n fell %0.1f ns after it rose, expected at least %0.1f", $realtime - spi_select_rise,
+                     SPI_PERIOD));
+    spi_select_fall = $realtime;
+    spi_first_rise_due = 1'b1;
+    spi_select_falls++;
+  end
+
+  // judge the first rising edge after it
+  always @(posedge spi_sclk) begin
+    if (spi_first_rise_due && $realtime - spi_select_fall < SPI_PERIOD / 2.0 - 0.001)
+      fail($sformatf("first rising edge of spi_sclk %0.1f ns after spi_cs_n fell, expected at least %0.1f",
+                     $realtime - spi_select_fall, SPI_PERIOD / 2.0));
+    spi_first_rise_due = 1'b0;
+  end
+
   task automatic spi_transfer(input bit [47:0] bits, input int count, input int abort_after, output bit [47:0] received);
     spi_bits = bits;
     spi_count = count;
@@ -1465,6 +1505,9 @@ module kx_chip_tb;
     $display("%0.1f ns: spi_miso judged off at %0d rising edges of spi_cs_n", $realtime, miso_releases);
     if (miso_releases == 0)
       fail("spi_miso was never judged as spi_cs_n rose");
+    $display("%0.1f ns: host rules judged at %0d falling edges of spi_cs_n", $realtime, spi_select_falls);
+    if (spi_select_falls == 0)
+      fail("spi_cs_n was never judged as it fell");
     if (test_name == "test_mode" && tail_cycles == 0)
       fail("out_data[31] was never judged in test mode");
     if (test_name == "reset_line" && line_reset_judged == 0)

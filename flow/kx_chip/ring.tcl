@@ -12,14 +12,16 @@ set upper [$tech findLayer TopMetal2]
 set cut [$tech findVia TopVia2EWNS]
 set gap [expr {round(2.0 * $dbu)}]
 set landing [expr {round(6.0 * $dbu)}]
+set grid [$tech getManufacturingGrid]
 
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
 
-# Fill a landing with single TopVia2 cuts at no less than 1.96 um pitch
+# Fill a landing with single TopVia2 cuts at no less than 1.96 um pitch, every centre on the manufacturing
+# grid, since the kit's deck flags a cut edge off it
 proc add_cuts {swire x0 y0 x1 y1} {
-  global cut dbu
+  global cut dbu grid
   set edge [expr {round(0.95 * $dbu)}]
   set pitch [expr {round(1.96 * $dbu)}]
   set centers {}
@@ -27,9 +29,10 @@ proc add_cuts {swire x0 y0 x1 y1} {
     set span [expr {$high - $low - 2 * $edge}]
     if {$span < 0} { error "ring.tcl: landing too small for a TopVia2 cut" }
     set count [expr {$span / $pitch + 1}]
-    set step [expr {$count > 1 ? $span / ($count - 1) : 0}]
+    set step [expr {$count > 1 ? ($span / ($count - 1)) / $grid * $grid : 0}]
+    set first [expr {($low + $edge + ($span - $step * ($count - 1)) / 2) / $grid * $grid}]
     set list {}
-    for {set i 0} {$i < $count} {incr i} { lappend list [expr {$low + $edge + $i * $step}] }
+    for {set i 0} {$i < $count} {incr i} { lappend list [expr {$first + $i * $step}] }
     lappend centers $list
   }
   foreach x [lindex $centers 0] {

@@ -154,3 +154,60 @@ The plan of revision 2.0 (the revision field in metal, the spare cells and the m
      - The interface's register table.
 
 The reviewer also found no fault in these cases: the group's widths, counts and tie fanout, the wire figures of the derivation, a tie-fed spare flop in timing (no unconstrained endpoint), the flip of a revision bit by a short Via1 and Metal2 jumper, routing around an SRAM within reach, and the hold of a 1.1-sized fix, which is buildable from delay cells up to about 420 um away, where a delay cell still meets the SRAM input's slew limit. Two questions needed the RTL and flow, which the review did not read: synthesis keeps the unloaded tie cell of each revision pair (the RTL marks both ``keep``), and no tie repair runs before the pairs are dont_touch (the floorplan's setup marks them before dead logic removal and tie repair, and ``make check-floorplan`` reads the value back).
+
+Release 3.0
+-----------
+
+Release 3.0 restarts the ingress column count on a frame flag in its place, times the SPI inputs from the falling edge of ``spi_sclk``, and draws the core ring on TopMetal2. The changed rules and scripts were reviewed by a reviewer who had no part in them, with a model of the receiver and the row timing simulated in Verilator, the kit's DRC deck run on the ring of a floorplan database, and the constraints read by hand. No timing or layout run was part of the review. The documents and scripts are the ones with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - ``ring.tcl`` spaced the TopVia2 cuts of each landing by an even share of the span in database units, so 2,093 cuts stood off the 5 nm manufacturing grid, each a marker of the kit's deck.
+     - high
+     - Cut centres and steps are snapped to the grid.
+     - The chip's DRC in its sign-off.
+   * - W2
+     - Entries are taken in phase 0, so the window of 3 cycles round the flag's place holds two entries 6 cycles apart. After a move of one line clock, a stray pulse on the high nibble of column 1 of row 0 reaches the core in the window and restarted the count one column late, with no ALIGN, for a frame.
+     - medium
+     - A flag in its place restarts the count only when the count expects column 0 or is one column short, and any other flag sets ALIGN.
+     - Bench, ``test=align``: a stray pulse on column 1 of row 0 after the frame came one line clock early.
+   * - W3
+     - The window is fixed at alignment, so a second move in the same direction, or a flag that the receive FIFO's synchronizer hands over one cycle off its time at alignment, puts a move of one line clock outside it. The documents promised that a move is followed.
+     - low
+     - No change to the design. Such a flag sets ALIGN, so the slip is never silent, and the interface states when a move is followed and when ALIGN is set.
+     - The interface, Line timing.
+   * - W4
+     - After an early move the restarting flag's entry, the next row's column 0, was written as TU-12 column 251 of the cut row.
+     - low
+     - The entry of a restarting flag is not written, and the interface says that the cut column may carry a wrong byte.
+     - Bench, ``test=align``: the egress row of the cut row goes unjudged, every later row is checked.
+   * - W5
+     - A stray pulse on the low nibble one line clock after a regular pulse looks to the core like a move and back, so nine rows carry wrongly paired nibbles without ALIGN. Release 2.0 behaves the same.
+     - low
+     - No change. The core cannot tell it from a move, and the specification and the interface state it.
+     - The specification, Line side.
+   * - W6
+     - The partition's SPI input budget took the clock pad's fall delay, though the inputs are captured on the rising edge and the partition's clock keeps its edges half a period apart, which made the budget 0.6 ns optimistic.
+     - low
+     - The budgets take the rising edge's pad delay, 80.7 and -2.6 ns from the falling edge.
+     - ``make flat-timing``, which times both levels from the chip's pins.
+   * - W7
+     - An aborted write must clear the shifter's count before rising edge 40, and ``spi_cs_n`` may now rise 20 ns before it. The clear's assertion path is not timed.
+     - low
+     - No change to the design. The bench's ``test=spi_abort`` run aborts writes after 3, 20 and 39 rising edges, the last at the time that edge 40 would come, and requires that nothing is written. It raises ``spi_cs_n`` half a period after a falling edge, not 80 ns after it.
+     - Bench, ``test=spi_abort``, without delays. The delay of the clear is not timed.
+   * - W8
+     - The removal exception assumes that ``spi_cs_n`` stays high for one period, while the Resets table let the next transfer start at once after an abort.
+     - low
+     - The interface states the host rules of the exception, and the Resets table and the first access after an abort follow them.
+     - The bench's SPI master checks the rules on every fall of ``spi_cs_n``.
+
+The reviewer also found these to close: a single move of one line clock either way and the ingress bank's half for columns 18 and 269, odd stray pulses near columns 17 and 18 and at the row boundary, the realignment by either soft reset, the arithmetic of the partition's SPI budgets, the 9 periods of the ``spi_miso`` enable path (the 9th rising edge carries the first turnaround bit), the ring's spacings, enclosures and landings, the partition's real TopMetal1 (28 um and 38 um inside its edge from the landings), and the current of the TopMetal1 crossings (each rated above 150 mA, against 46 mA for the whole core). Moves together with a soft reset were checked by reading only.

@@ -988,6 +988,43 @@ module kx_chip_tb;
                      probe_word(follows_down, "follows", "overrides")));
   end
 
+  // Probe the turnaround bits of every read, rising edges 9 to 16, for a driven 0. The two-state sample in
+  // spi_read takes an undriven pin as 0 as well. The probe starts 1 ps after the edge, once the master has
+  // sampled, and the first wrong edge of a read is reported.
+  int spi_rises = 0;
+  longint miso_turnarounds = 0;
+  bit turnaround_wrong = 1'b0;
+
+  always @(negedge spi_cs_n) begin
+    spi_rises = 0;
+    turnaround_wrong = 1'b0;
+  end
+
+  always @(posedge spi_sclk) begin
+    bit floating;
+    logic under_weak_one;
+    logic under_weak_zero;
+    spi_rises++;
+    if (spi_cs_n === 1'b0 && !spi_bits[47] && spi_rises >= 9 && spi_rises <= 16) begin
+      #0.001;
+      floating = spi_miso === 1'bz;
+      miso_probe_on = 1'b1;
+      miso_probe_level = 1'b1;
+      #0.001;
+      under_weak_one = spi_miso;
+      miso_probe_level = 1'b0;
+      #0.001;
+      under_weak_zero = spi_miso;
+      miso_probe_on = 1'b0;
+      miso_turnarounds++;
+      if ((floating || under_weak_one !== 1'b0 || under_weak_zero !== 1'b0) && !turnaround_wrong) begin
+        fail($sformatf("spi_miso at rising edge %0d of a read: %s, %b under a weak 1, %b under a weak 0, expected a driven 0",
+                       spi_rises, probe_word(floating, "z", "not z"), under_weak_one, under_weak_zero));
+        turnaround_wrong = 1'b1;
+      end
+    end
+  end
+
   always @(posedge test_mode)
     test_mode_rise = $realtime;
 
@@ -1505,6 +1542,9 @@ module kx_chip_tb;
     $display("%0.1f ns: spi_miso judged off at %0d rising edges of spi_cs_n", $realtime, miso_releases);
     if (miso_releases == 0)
       fail("spi_miso was never judged as spi_cs_n rose");
+    $display("%0.1f ns: spi_miso judged driven at %0d turnaround edges of reads", $realtime, miso_turnarounds);
+    if (miso_turnarounds == 0)
+      fail("spi_miso was never judged in the turnaround of a read");
     $display("%0.1f ns: host rules judged at %0d falling edges of spi_cs_n", $realtime, spi_select_falls);
     if (spi_select_falls == 0)
       fail("spi_cs_n was never judged as it fell");
@@ -2413,13 +2453,15 @@ module kx_chip_tb;
   // sets ALIGN, and every byte stays as it was. A stray in_fp on a low nibble
   // sets ALIGN, and every column is back in place from the next regular
   // pulse. A frame that comes one line clock early restarts the columns at
-  // its own pulse without ALIGN.
+  // its own pulse without ALIGN. A stray in_fp on column 1 of row 0 of the
+  // frame after that sets ALIGN and leaves every byte in place.
   task automatic test_align();
     result_t result;
     longint first_row;
     longint stray_row;
     longint odd_row;
     longint cut_row;
+    longint late_row;
     bit [31:0] status;
     start_run(1'b0);
     wait_init_done(30);
@@ -2472,10 +2514,29 @@ module kx_chip_tb;
     break_sync_at_row(cut_row);
     expect_register(ADDR_STATUS, 32'h1 << STATUS_ALIGN, 32'h0,
                     "STATUS.ALIGN after the frame came one line clock early");
+
+    // Send a stray in_fp on the high nibble of column 1 of row 0 in the
+    // next frame. Now that the frame comes one line clock early, its flag
+    // reaches the core 6 cycles after the regular one, inside the window of
+    // a flag in its place, while the column count is at column 1. It must
+    // set ALIGN and leave the count running.
+    late_row = cut_row + 1 + FRAME_ROWS;
+    stray_fp_edge = stream_edge + ROW_LINE_CLOCKS * late_row + 2;
+    align_expected(stray_fp_edge);
+    $display("%0.1f ns: stray in_fp on column 1 of row 0 planned in row %0d", $realtime, late_row);
+    wait_cycle((late_row + 1) * ROW_CYCLES);
+    if (irq_n != 1'b0)
+      fail("irq_n high after a stray in_fp on column 1 of row 0 with ALIGN enabled");
+    expect_register(ADDR_STATUS, 32'h1 << STATUS_ALIGN, 32'h1 << STATUS_ALIGN,
+                    "STATUS.ALIGN after the stray pulse on column 1 of row 0");
+    clear_status(32'h1 << STATUS_ALIGN);
+    if (irq_n != 1'b1)
+      fail("irq_n low after ALIGN was cleared");
     drain(2);
     require_checked(first_row, odd_row - 1, "rows around the stray in_fp on a high nibble");
     require_checked(odd_row + 1, cut_row - 1, "rows after the stray in_fp on a low nibble");
-    require_checked(cut_row + 1, current_row() - 6, "rows after the frame came one line clock early");
+    require_checked(cut_row + 1, late_row - 2, "rows after the frame came one line clock early");
+    require_checked(late_row - 1, current_row() - 6, "rows around the stray in_fp on column 1 of row 0");
   endtask
 
   // Clock stalls. A stall of clk for two line clocks, made up later by a

@@ -154,7 +154,7 @@ module reset_sim_tb;
     check_state($sformatf("%0d cycles after reset", RUN_CYCLES));
 
     // Read the identity and status back
-    expect_register("ID", 7'h00, 32'h4B58_0300 | dut.u_core.PATH_UNITS);
+    expect_register("ID", 7'h00, 32'h4B58_0400 | dut.u_core.PATH_UNITS);
     expect_register("CTRL", 7'h01, 32'h0);
     expect_register("PORT_EN", 7'h02, 32'h0);
     expect_register("STATUS", 7'h03, 32'h1);

@@ -9,10 +9,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set lower [$tech findLayer TopMetal1]
 set upper [$tech findLayer TopMetal2]
-set cut [$tech findVia TopVia2EWNS]
 set gap [expr {round(2.0 * $dbu)}]
 set landing [expr {round(6.0 * $dbu)}]
-set grid [$tech getManufacturingGrid]
 
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
@@ -21,7 +19,10 @@ proc overlaps {box x0 y0 x1 y1} {
 # Fill a landing with single TopVia2 cuts at no less than 1.96 um pitch, every centre on the manufacturing
 # grid, since the kit's deck flags a cut edge off it
 proc add_cuts {swire x0 y0 x1 y1} {
-  global cut dbu grid
+  set tech [ord::get_db_tech]
+  set cut [$tech findVia TopVia2EWNS]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [$tech getManufacturingGrid]
   set edge [expr {round(0.95 * $dbu)}]
   set pitch [expr {round(1.96 * $dbu)}]
   set centers {}

@@ -65,7 +65,7 @@ if {$mode eq "func"} {
   set_output_delay -clock line_clk -min 0.0 [get_ports {out_data[*] out_fp}]
 }
 
-# Host interface, 40% of the SPI period each way, and the tester's 10 ns in shift
+# Host interface, 40% of the SPI period each way, and the tester's window of 4 to 10 ns in shift
 # In mode 0 the host changes spi_mosi and spi_cs_n on the falling edge, so their budget counts from it.
 if {$mode eq "func"} {
   set spi_budget [expr {0.4 * [get_property [get_clocks spi_sclk] period]}]
@@ -74,7 +74,7 @@ if {$mode eq "func"} {
 } else {
   set spi_budget 10.0
   set_input_delay -clock spi_sclk -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
-  set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+  set_input_delay -clock spi_sclk -min 4.0 [get_ports {spi_mosi spi_cs_n}]
 }
 set_output_delay -clock spi_sclk -max $spi_budget [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]

@@ -166,8 +166,8 @@ Metal5     49.79%         62.54%         50.11%           35% to 60%
 Connection-to-write latency
 ---------------------------
 
-The latency and the hop slack below were measured on the routed partition of the release run ``release-1.0``
-(runs/release-1.rst, ``PATH_UNITS`` = 2) with ``make latency-note`` at the slow corner (slow_1p08V_125C),
+The latency and the hop slack below were measured on the routed partition of release 3.0, run ``signoff-11``
+(runs/signoff-11.rst, ``PATH_UNITS`` = 2), with ``make latency-note`` at the slow corner (slow_1p08V_125C),
 with extracted parasitics and propagated clocks. The method and the failing inputs are in runs/checks-3.rst.
 Every bank pair writes port 2k at T+6 and port 2k+1 at T+7, which is 7 cycles after the connection read and
 the same for all four pairs. Each column gives the worst setup slack in ns of the hops captured at that edge.
@@ -175,13 +175,13 @@ the same for all four pairs. Each column gives the worst setup slack in ns of th
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
 pair  latency  T+1    T+2    T+3    T+4    T+5    T+6    T+7    worst
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
-0     7        0.978  2.309  1.327  1.327  2.322  5.932  6.545  0.978
-1     7        1.093  2.265  1.346  1.346  3.112  6.291  6.406  1.093
-2     7        1.000  2.483  1.337  1.337  3.622  5.810  6.219  1.000
-3     7        1.170  1.829  1.325  1.325  2.753  6.445  6.445  1.170
+0     7        0.977  0.637  1.343  1.343  3.051  6.396  6.751  0.637
+1     7        1.032  2.788  1.352  1.352  3.218  5.805  5.805  1.032
+2     7        0.912  2.782  1.333  1.333  3.313  6.214  6.771  0.912
+3     7        0.871  2.197  1.342  1.342  2.807  5.667  6.788  0.871
 ====  =======  =====  =====  =====  =====  =====  =====  =====  =====
 
-The worst hop of every pair is the read of a connection bank into its pin register, at about 1 ns, as the
-SRAM access leaves. The ingress bank reads (T+3 and T+4) come next at 1.3 ns. Of the three hops that cross
-the core, the word's parity check into the fabric's slot-valid register is the tightest (T+2, 1.8 ns for
-pair 3), and the fabric-to-egress hop (T+6) keeps more than 5.8 ns.
+The read of a connection bank into its pin register takes about 1 ns of slack in every pair, as the SRAM
+access leaves. The ingress bank reads (T+3 and T+4) keep 1.3 ns. Of the three hops that cross the core, the
+word's parity check into the fabric's slot-valid register is the tightest (T+2, 0.637 ns for pair 0), and the
+fabric-to-egress hop (T+6) keeps more than 5.6 ns.

@@ -5,11 +5,18 @@ The chip ``kx_chip`` is a ring of 96 pads around one instance (``u_core``) of th
 
 ``release-1.0`` is ``make signoff`` on a clean checkout of commit 7a5537d (runs/release-1.rst), and every figure below comes from that run.
 
+Release 3.0 is a new layout of both levels. Its RTL restarts the ingress column count on a frame flag in its place, so that a frame moved by one line clock or a stray ``in_fp`` on a low nibble no longer moves every connection to its neighbouring column, and the ID register reads revision 0x04. Pins, pin shapes, supply pins, outline, pads, package leads and die are those of 2.0. What changes for you:
+
+- The board drives ``spi_mosi`` and ``spi_cs_n`` from the falling edge of ``spi_sclk`` (mode 0), and the chip meets them up to 80 ns after it, that is 20 ns before the rising edge that captures them. The board timing sheet now gives these inputs as the latest and the earliest change after the falling edge. ``spi_cs_n`` must fall only while ``spi_sclk`` is low and one SPI period after its last falling edge, as the interface states.
+- The partition's timing views count the SPI input budgets from the falling edge, and the path from ``spi_cs_n`` to ``spi_miso_en`` has 9 periods. A top that times the partition from its own SDC must carry the same two exceptions (constraints/kx_chip.sdc).
+- The chip's core ring is TopMetal2 on all four sides, and its TopMetal1 appears only where a connection passes under the other net's side (doc/floorplan.rst, Power). The ring stands 4 um further from the partition than in 2.0.
+- The figures of 3.0 are those of run ``signoff-11`` (runs/signoff-11.rst).
+
 Release 2.0 is a new layout of the partition from RTL that holds the change of 1.1 (``out_fp`` high for both nibbles of column 0) and reads ID revision 0x03. Its pins, pin shapes, supply pins and outline are those of 1.0, and so are the chip's pads, package leads and die, so a top that integrated the 1.0 views needs only the new views and GDS, which ``make signoff`` writes to ``build/views`` as for 1.0. What changes for you:
 
 - The partition's netlist holds 2,431 spare cells in 143 groups (names ``spare_G_KIND_K``) and 16 revision tie cells (``u_regs/u_revision``). Keep them in every netlist, LVS and equivalence run: their inputs are tied, their outputs are open, and the spare flip-flops are clocked by ``clk``, held in reset and in no scan chain. The scan chains are as in 1.0 (31 chains, 2,890 flops).
 - The clock tree is new, with the spare flip-flops on ``clk``, so the clock arcs and the insertion delay of the timing views differ from those of 1.x. The base keeps at least +0.05 ns of hold slack and +0.10 ns of setup slack inside the partition (+0.116 ns and +0.877 ns in ``release-2.0``, runs/release-2.0.rst, where the other figures of 2.0 are given). The partition draws 55.3 mW on the workload, 3.2 mW more than 1.x, most of it in the clock.
-- The revision field can be stepped by a metal fix. A fix of 2.0 changes only the partition's Metal1 to Metal5 and via masks, keeps every pin, and reads revision 0x04 and on. Its views replace those of 2.0 in the same places, and the top's base layers stay as they are.
+- The revision field can be stepped by a metal fix, which changes only the partition's Metal1 to Metal5 and via masks and keeps every pin. No fix of 2.0 was made, and 3.0, a new layout, reads 0x04.
 
 Release 1.1 changes only the function of ``out_fp`` (high for both nibbles of column 0) and the ID register's revision field (0x02), by an ECO on the routed 1.0 partition (runs/eco-4.rst). Its partition keeps every pin, pin shape, supply strap and the outline of 1.0, and its views stand in the same places under the flow variant ``eco_1_1`` (``build/flow/results/ihp-sg13g2/kx_core/eco_1_1/views/``), collected with the chip's in ``build/views_1_1`` by ``make release-1.1`` at its commit (c86fc25; the target and the ECO's files left the head with 2.0). The figures below are those of ``release-1.0``; runs/release-1.1.rst gives those of 1.1. A top that integrated the 1.0 views needs only the new views and GDS.
 

@@ -71,15 +71,15 @@ read       8 turnaround bits (``spi_miso`` is 0), then the 32 register bits on `
 
 Raising ``spi_cs_n`` at any point aborts the transfer, and the next transfer starts with a new command byte.
 
-``spi_miso`` is driven only while ``spi_cs_n`` is low. The output enable of its tri-state pad is ``spi_cs_n`` inverted, through logic without a register, so the pad turns off as soon as ``spi_cs_n`` rises, with no ``spi_sclk`` or ``clk`` edge, and turns on again as soon as it falls. The disable and enable times at the pins are therefore the delay of that path alone. It runs through the ``spi_cs_n`` input pad, the inverter, buffers and hold delay cells in the partition, and the three-state arcs of the ``spi_miso`` pad.
+``spi_miso`` is driven only while ``spi_cs_n`` is low. The output enable of its tri-state pad is ``spi_cs_n`` inverted, through logic without a register, so the pad turns off as soon as ``spi_cs_n`` rises, with no ``spi_sclk`` or ``clk`` edge, and turns on again as soon as it falls. The disable and enable times at the pins are therefore the delay of that path alone. It runs through the ``spi_cs_n`` input pad, an inverter and two buffers in the partition, and the three-state arcs of the ``spi_miso`` pad.
 
-The table gives these times for run ``release-1.1.1``, from the flat timing of both levels' routed views into 5 pF, with the sign-off derates. Each is counted from ``spi_cs_n`` at its pin to ``spi_miso`` at its pin. The slow column is the longest path at the slow corner (1.08 V, 125 C), and the fast column the shortest at the fast corner (1.32 V, -40 C). The Host interface section of the board timing sheet gives the same rows for the latest run. No requirement applies, but before another device drives the shared data line after ``spi_cs_n`` rises, you must allow for the slow disable time.
+The table gives these times for run ``signoff-11`` (release 3.0), from the flat timing of both levels' routed views into 5 pF, with the sign-off derates. Each is counted from ``spi_cs_n`` at its pin to ``spi_miso`` at its pin. The slow column is the longest path at the slow corner (1.08 V, 125 C), and the fast column the shortest at the fast corner (1.32 V, -40 C). The Host interface section of the board timing sheet gives the same rows for the latest run. No requirement applies, but before another device drives the shared data line after ``spi_cs_n`` rises, you must allow for the slow disable time.
 
 ==========  =======================  =========  =========
 time        from                     slow (ns)  fast (ns)
 ==========  =======================  =========  =========
-disable     ``spi_cs_n`` rising      8.382      2.912
-enable      ``spi_cs_n`` falling     10.341     3.528
+disable     ``spi_cs_n`` rising      3.598      1.040
+enable      ``spi_cs_n`` falling     5.360      1.632
 ==========  =======================  =========  =========
 
 Write timing

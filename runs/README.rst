@@ -54,6 +54,7 @@ release-1.1.1  clean, aea0e6e      both levels   +0.271 / +3.274  0.000     +0.0
 dev-1          tree of c49ae0b     both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, first 2.0 build, 143 spare groups; core open on record only
 release-2.0    clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, the release run; core PASS, chip open on mutants
 signoff-10     clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, beside the release run, same files at every stage
+signoff-11     clean, c5d3717      both levels   +0.520 / +3.466  0.000     +0.073  0         0    49.7%, release 3.0, top and checks again at 3f89ac4; core PASS, chip open on mutants
 =============  ==================  ============  ===============  ========  ======  ========  ===  ===========================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -115,6 +116,7 @@ repeat-2        two clean builds of one commit give one database
 release-1.1.1   release 1.1.1: the release run at aea0e6e and the build beside it
 spares-1        spare groups and revision pairs, and the floorplan rules failing on a bad database
 release-2.0     release 2.0: the release run at 6bb2128 and the build beside it
+signoff-11      release 3.0: the build of c5d3717 and the top's steps again at 3f89ac4
 ==============  ===============================================================================
 
 Each record names the files, targets and configurations of its own commit. The overlay of release 1.1
@@ -124,7 +126,7 @@ so the records up to ``release-1.1.1`` name files that only those commits hold.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``
 writes it (``signoff-2``, ``release-1``, ``signoff-7``, then the release run ``release-1.0`` at 7a5537d). The rows of
-``kx_core`` and ``kx_chip`` now come from the release run ``release-2.0`` at 6bb2128. The ``record`` check of each later run compares its
+``kx_core`` and ``kx_chip`` now come from ``signoff-11``, the run of release 3.0. The ``record`` check of each later run compares its
 figures with it. For the ``eco`` and ``route-9`` rows the slack is the flow's own report; ``chip-3`` was
 judged by sign-off's DRC alone, and ``signoff-6``, ``release-1`` and ``signoff-7`` give sign-off's figures of the partition
 (setup func/shift, hold at the fast corner).

@@ -4,7 +4,7 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 <img src="runs/kx_chip_route.png" alt="Routed kx_chip" width="140">
 
-The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, core ring and TopMetal2 straps in blue, the east and west ring sides in red. runs/kx_core_route.png shows the routed partition of release 2.0 (`release-2.0`), and runs/kx_core_spares.png its floorplan with the spare groups and the revision pairs.
+The routed chip of release 3.0 (run `signoff-11`): pads and partition in grey, bond pads, the TopMetal2 core ring and straps in blue, the TopMetal1 crossings under the ring in red. runs/kx_core_route.png shows the routed partition of release 2.0 (`release-2.0`), and runs/kx_core_spares.png its floorplan with the spare groups and the revision pairs.
 
 ## Releases
 
@@ -14,10 +14,45 @@ The routed chip of run `release-1.1.1`: pads and partition in grey, bond pads, c
 | 1.1 | c86fc25 | `out_fp` held through both nibbles of column 0, ID revision 0x02, as an ECO on the routed 1.0 partition | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 | 1.1.1 | aea0e6e | the design of 1.1, built from scripts that give the same database on every build; the ECO places antenna diodes on cleared sites; I/O supply current and `spi_miso` release times checked | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 | 2.0 | 6bb2128 | the change of 1.1 in the RTL, ID revision 0x03 in tie cells that a metal fix can step, 143 spare cell groups, hold and setup margins in the base flow | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
+| 3.0 | the commit that adds this row | a frame flag in its place restarts the ingress column count, ID revision 0x04; SPI inputs timed from the falling edge; core ring on TopMetal2 on all four sides | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 
-The head holds revision 2.0. Its RTL takes in the change of 1.1 (`out_fp` held through both nibbles of column 0) and reads ID revision 0x03, which tie cells drive bit by bit so that a metal change can step it. The partition carries 143 groups of spare cells for metal fixes, and its flow leaves hold and setup margins for them (doc/floorplan.rst, Spare cells and Timing margins of the base). `make signoff` builds and signs off 2.0. Releases 1.0, 1.1 and 1.1.1 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head.
+The head holds release 3.0. `make signoff` builds and signs off 3.0. Releases 1.0, 1.1, 1.1.1 and 2.0 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head. No metal fix of 2.0 was made, so the head carries no metal-fix script.
 
 The scripts of 1.0 and 1.1 built databases that differed from build to build, from the clock tree on (runs/repeat-1.rst), so their figures below hold for the builds that gave them. Release 1.1.1 fixed the scripts. Two clean builds of aea0e6e, side by side in separate checkouts, gave the same database at every stage, and so did two builds of 93c7cf8 before them (runs/repeat-2.rst). A build of the present scripts gives the 1.0 design another clock tree than the release run of 7a5537d did, and its figures are given beside those of 1.0.
+
+## Release 3.0
+
+Release 3.0 is a new layout of both levels. Its RTL fixes the ingress column count: a frame pulse at a low-nibble time makes the receiver drop the column in progress, and 2.0 counted columns on from the flag that locked the stream, so a frame moved one line clock earlier, or a stray `in_fp` on a low nibble, switched every connection to its neighbouring input column for good, without ALIGN in the first case. A frame flag in its place now restarts the count when the count expects column 0 or is one column short, and any other flag sets ALIGN (doc/specification.rst, Row timing in the core). The ID register reads revision 0x04. `spi_mosi` and `spi_cs_n` are timed from the falling edge of `spi_sclk`, on which the host changes them in mode 0, and the core ring is TopMetal2 on all four sides. doc/design_review.rst (Release 3.0) gives the review of these changes. Pins, outline, pads, clocks, modes, spare groups and the locked limits are those of 2.0.
+
+`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. This release was built once: no second build was compared with it.
+
+### Targets and measured results of release 3.0
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.26 ns setup uncertainty | 8.5734 ns, setup slack >= 0; the base keeps +0.10 ns | `kx_core` +0.520 ns func, +3.466 ns shift; flat over both levels +0.520 ns func, +3.546 ns shift | `signoff-11` |
+| hold, every corner, 0.05 ns uncertainty | slack >= 0; the base keeps +0.05 ns in both modes at every corner | `kx_core` +0.073 ns fast, +0.127 ns typical, +0.217 ns slow, the same in both modes; flat +0.073 ns in both modes (fast corner) | `signoff-11` |
+| line inputs | 2 to 13 ns after `line_clk` at the pad | setup margin +9.972 ns, hold margin +2.148 ns at the package pins (doc/board_timing.rst) | `signoff-11` |
+| line outputs | valid within 12 ns into 10 pF | 8.207 ns at the slow corner, at least 2.399 ns at the fast corner | `signoff-11` |
+| SPI | mode 0, 40% of the period in and out | inputs timed from the falling edge, on which the host changes them: a change up to 95.663 ns after it is taken (80 ns required, margin +15.663 ns), hold margin +99.921 ns; `spi_miso` valid margin +12.634 ns; `spi_miso` off 3.598 ns (slow) and 1.040 ns (fast) after `spi_cs_n` rises | `signoff-11` |
+| throughput | one byte per port every 6 core cycles | 6.0 cycles per checked byte over one frame, all 270 columns of 8 ports, on the RTL and on both levels' netlists | `signoff-11` (bench, gatesim) |
+| chip latency | two rows plus at most 24 line clocks | two rows plus 11 line clocks; `out_fp` high for both nibbles of column 0 | `signoff-11` |
+| frame pulse | the columns of every connection as the frame pulse places them, or ALIGN | a frame one line clock early: every byte right from the row of the move, no ALIGN; a stray pulse on a low nibble, or next to a moved flag: ALIGN, every column in place (bench `test=align`, which fails on the 2.0 RTL) | `signoff-11` (bench, gatesim) |
+| route search | a request within 3/n rows | 1.411 rows with n = 2 (limit 1.5) | `signoff-11` |
+| fabric latency | at most 7 cycles, equal for every bank | 7 cycles for every bank pair, worst hop slack +0.637 ns at the slow corner | `signoff-11` |
+| size | about 30,000 cells (estimate) | 18,433 synthesized cells, the 16 revision tie cells among them; 27,439 placed with tree, repair, scan and the 2,431 spare cells | `signoff-11` |
+| spare cells | a group within reach of every standard-cell site | 143 groups; every row site sampled within 150 um of a group's centre, every cell within 42.5 um of its group's centre (`make check-floorplan` on the routed partition) | `signoff-11` |
+| revision | changeable by metal and vias, the same in RTL, netlists and layout | 0x04 read by the bench on the RTL and on both netlists, by the reset simulation, and from the routed layout's tie pairs | `signoff-11` |
+| metal fix margin | a fix at the spares' reach takes about 0.8 ns of setup | 16 of 7,851 `clk` endpoints keep less than 0.9 ns, the worst +0.520 ns (`u_conn_ctrl_0/sram_din[63]`) | `signoff-11` |
+| outline, pads | as release 1.0 | 910 x 3,234 um and 1,610 x 3,944 um (2.45:1, not the 3:1 asked, since the pad count fixes the long edge and the connection banks the short one); pins, pads and package as 1.0 | `signoff-11` |
+| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | no signal wire above Metal5 at either level; the core ring on TopMetal2 on all four sides, its straps on TopMetal2, with 99 short TopMetal1 crossings where a connection passes under the other net's side (`make chip-layers`) | `signoff-11` |
+| scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist; the 143 spare flops in no chain | `signoff-11` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.064% (0.763 mV), `kx_chip` 0.443% (5.3 mV) at 56.1 mW | `signoff-11` |
+| DC electromigration | supply pads and ring within the technology's limits | ring sides at most 5.6% of their limit; core grids: worst segment 60.2%, a TopVia2 cut at a strap's landing, judged as one cut where the solver lumps the cuts; supply pads up to 20.5 mA; I/O supply: 28.56 mA in all at the fast corner, the whole current through one pad 24.6% | `signoff-11` (`make em-check`) |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `signoff-11` |
+| seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's fill in the top's free area | `signoff-11` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `signoff-11` |
+| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `signoff-11` |
 
 ## Release 2.0
 
@@ -214,7 +249,7 @@ The project's own checks, each shown failing on bad inputs in runs/checks-1.rst 
 | `make latency-note` | connection-to-write latency and hop slack of every bank pair on the routed partition |
 | `make flat-timing` | both levels' sign-off netlists and SPEF, every mode at every corner, in OpenSTA (runs/flat-1.rst) |
 | `make em-check` | DC current of every supply segment, pad and ring side against the technology LEF's limits, and of each I/O supply pad and the pad ring from the outputs' loads and rates (scripts/io_supply.py) |
-| `make chip-layers` | no signal wire of the top above Metal5 |
+| `make chip-layers` | no signal wire of the top above Metal5, and the core ring on TopMetal2 alone |
 | `make check-floorplan` | the placed partition against the floorplan, scan and spare cell rules and the revision value of the RTL (in CI) |
 
 `build/` holds every generated file and can be a link to a scratch disk.
@@ -253,7 +288,7 @@ The views of 1.1 and 1.1.1 are written by `make release-1.1` at their commits, i
 
 `kx_core` is signed off in every release. One item stands in signoff/pending, and it keeps the chip from sign-off in every release:
 
-- The chip's mutant draw catches fewer than the bar of 85% of 30, that is 26. On the 2.0 RTL it catches 24: the change of 1.1 in the RTL moved the draw, which now holds mutant 28 in place of 32. Mutant 32 of the earlier draw was proved equivalent only on a quiet machine, so the 1.x draws gave 24 or 25 (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The six that survive on 2.0 change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), an extra read in an ingress bank's write cycle whose data the fabric never samples (26), and a swap of the read-out and the late write within a slot of egress bank 3, which touch different halves or columns (28; the bench with that change made in the RTL passes every run). The command's own proofs settle none of them. signoff/pending gives the reason for each.
+- The chip's mutant draw catches fewer than the bar of 85% of 30, that is 26. On the 3.0 RTL it catches 25, with survivors 0, 5, 9, 26 and 28; mutant 29 of the 2.0 draw was set aside by rule in this run. On the 2.0 RTL it caught 24: the change of 1.1 in the RTL moved the draw, which now holds mutant 28 in place of 32. Mutant 32 of the earlier draw was proved equivalent only on a quiet machine, so the 1.x draws gave 24 or 25 (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The six that survive on 2.0 change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), an extra read in an ingress bank's write cycle whose data the fabric never samples (26), and a swap of the read-out and the late write within a slot of egress bank 3, which touch different halves or columns (28; the bench with that change made in the RTL passes every run). The command's own proofs settle none of them. signoff/pending gives the reason for each.
 
 The partition's draw passed at 26 of 30, exactly its bar, in every 1.x release. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
 
@@ -261,4 +296,4 @@ Clean builds of 1.0 and 1.1 did not repeat, from the clock tree on (runs/repeat-
 
 The bench of release 1.1, now the bench of the head, compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench allowed a window of 1 to 16 `clk` edges for a write to take effect.
 
-Noticed and not changed: the `spi_miso` disable and enable times have no requirement, and eight hold delay cells on the path from `spi_cs_n` make up about 5 ns of the 8.4 ns disable time at the slow corner. The I/O supply check takes the pads' metal widths as measured once in the kit's layout, and leaves peak currents, simultaneous switching, bond wires and the package out. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.
+Noticed and not changed in 3.0: a flag that the receive FIFO hands to the core one cycle off its time at alignment, or a second move of the frame in the same direction, sets ALIGN instead of being followed, and a stray pulse one line clock after a regular one looks like a move and back, so its frame carries wrongly paired nibbles without ALIGN (doc/design_review.rst, W3 and W5; the interface states both). The clear of the SPI shifter when `spi_cs_n` rises shortly before rising edge 40 is not timed, since sign-off does not time asynchronous assertion (W7). The partition's setup slack fell from +0.877 ns to +0.520 ns on the same kind of path without an analysis of the cause, and 16 `clk` endpoints now keep less than the 0.9 ns that a metal fix at the spares' reach needs. `make em-check` judges the crossings' landing vias as one cut where the solver lumps their cuts (60.2%). The `spi_miso` disable and enable times have no requirement. The I/O supply check takes the pads' metal widths as measured once in the kit's layout, and leaves peak currents, simultaneous switching, bond wires and the package out. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.

@@ -14,7 +14,7 @@ The routed chip of release 3.0 (run `signoff-11`): pads and partition in grey, b
 | 1.1 | c86fc25 | `out_fp` held through both nibbles of column 0, ID revision 0x02, as an ECO on the routed 1.0 partition | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 | 1.1.1 | aea0e6e | the design of 1.1, built from scripts that give the same database on every build; the ECO places antenna diodes on cleared sites; I/O supply current and `spi_miso` release times checked | `make release-1.1 KX_RUN=name` | `kx_core_eco` signed off; `kx_chip_eco` open on its mutant draw |
 | 2.0 | 6bb2128 | the change of 1.1 in the RTL, ID revision 0x03 in tie cells that a metal fix can step, 143 spare cell groups, hold and setup margins in the base flow | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
-| 3.0 | the commit that adds this row | a frame flag in its place restarts the ingress column count, ID revision 0x04; SPI inputs timed from the falling edge; core ring on TopMetal2 on all four sides | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
+| 3.0 | f44f03e | a frame flag in its place restarts the ingress column count, ID revision 0x04; SPI inputs timed from the falling edge; core ring on TopMetal2 on all four sides | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 
 The head holds release 3.0. `make signoff` builds and signs off 3.0. Releases 1.0, 1.1, 1.1.1 and 2.0 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head. No metal fix of 2.0 was made, so the head carries no metal-fix script.
 
@@ -24,7 +24,7 @@ The scripts of 1.0 and 1.1 built databases that differed from build to build, fr
 
 Release 3.0 is a new layout of both levels. Its RTL fixes the ingress column count: a frame pulse at a low-nibble time makes the receiver drop the column in progress, and 2.0 counted columns on from the flag that locked the stream, so a frame moved one line clock earlier, or a stray `in_fp` on a low nibble, switched every connection to its neighbouring input column for good, without ALIGN in the first case. A frame flag in its place now restarts the count when the count expects column 0 or is one column short, and any other flag sets ALIGN (doc/specification.rst, Row timing in the core). The ID register reads revision 0x04. `spi_mosi` and `spi_cs_n` are timed from the falling edge of `spi_sclk`, on which the host changes them in mode 0, and the core ring is TopMetal2 on all four sides. doc/design_review.rst (Release 3.0) gives the review of these changes. Pins, outline, pads, clocks, modes, spare groups and the locked limits are those of 2.0.
 
-`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. This release was built once: no second build was compared with it.
+`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. This release was built once: no second build was compared with it.
 
 ### Targets and measured results of release 3.0
 

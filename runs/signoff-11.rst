@@ -136,10 +136,26 @@ check                      result
 ``make board-timing``      0 missed (doc/board_timing.rst at 3f89ac4)
 =========================  ==========================================================================
 
+A second build
+--------------
+
+``make signoff KX_RUN=release-3.0`` started at 04:33 on a clean checkout of 5811cf0 (the release commit with
+the README row that names it), on an empty build folder, with nothing else running. Its partition is the
+same file as that of ``signoff-11`` at every stage up to ``5_1_grt.odb`` (md5 df789328), and the two part in
+``5_2_route.odb`` (32c72738 against 5fd33598) and so in ``6_final.odb`` (5bec94e1 against e071f371). The route
+logs agree up to the routed repair: the same 16 hold buffers and 426 cells changed. The incremental global
+route after that repair gave 227,940 guides in the second build and 227,936 in ``signoff-11``, and detailed
+routing went on from there with different markers on the way (395 against 371 at 30%). The flow's own final
+report reads +0.89 ns of setup and 0 ns TNS in both. The cause was not analysed; runs/repeat-2.rst found pin
+access lists that follow the process's memory layout in the global route, and the routed repair's
+incremental global route may meet the same. The second build's sign-off had not ended when these records
+were written, so none of its figures is used.
+
 Not checked
 -----------
 
-This is one build. No second build beside it was compared, and the partition and the chip were built from
-commits whose flow inputs are the same but whose checkouts differed in the bench and the chip's scripts, as
-listed above. The setup loss from +0.877 ns to +0.520 ns was not analysed beyond the path's name. No metal
+The release figures come from one build, and the second build above parts from it in detailed routing.
+The partition and the chip of ``signoff-11`` were built from commits whose flow inputs are the same but
+whose checkouts differed in the bench and the chip's scripts, as listed above. The setup loss from +0.877 ns
+to +0.520 ns was not analysed beyond the path's name. No metal
 fix has been made on 3.0.

@@ -24,7 +24,7 @@ The scripts of 1.0 and 1.1 built databases that differed from build to build, fr
 
 Release 3.0 is a new layout of both levels. Its RTL fixes the ingress column count: a frame pulse at a low-nibble time makes the receiver drop the column in progress, and 2.0 counted columns on from the flag that locked the stream, so a frame moved one line clock earlier, or a stray `in_fp` on a low nibble, switched every connection to its neighbouring input column for good, without ALIGN in the first case. A frame flag in its place now restarts the count when the count expects column 0 or is one column short, and any other flag sets ALIGN (doc/specification.rst, Row timing in the core). The ID register reads revision 0x04. `spi_mosi` and `spi_cs_n` are timed from the falling edge of `spi_sclk`, on which the host changes them in mode 0, and the core ring is TopMetal2 on all four sides. doc/design_review.rst (Release 3.0) gives the review of these changes. Pins, outline, pads, clocks, modes, spare groups and the locked limits are those of 2.0.
 
-`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. This release was built once: no second build was compared with it.
+`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. A second clean build of the release commit gave the same partition at every stage up to global routing and a different one from the routed repair's incremental global route on (runs/signoff-11.rst); its sign-off had not ended when these records were written, so 3.0's figures rest on one build.
 
 ### Targets and measured results of release 3.0
 

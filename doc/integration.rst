@@ -191,7 +191,7 @@ clock           frequency     period              source
 ``spi_sclk``    up to 5 MHz   200 ns or longer    the host, asynchronous to both, low while idle
 ==============  ============  ==================  ======================================================
 
-Derive ``clk`` and ``line_clk`` from one reference. Their phase is free, because every crossing between them passes a FIFO or a synchronizer. The 12 bench runs each use a line clock phase of their own, from 0 to 25.0 ns against ``clk``, and all pass in both sign-off runs of ``release-1.0``. The line FIFOs take up a short slip between the two clocks in one order. The clock_stop bench run stops ``clk`` for 6 periods and later ``line_clk`` for 2 periods in the same row and loses no byte. In the other order, with ``line_clk`` stopped for 2 periods first and ``clk`` for 6 after it in one row, one column of every output is lost, and ``out_data`` and ``out_fp`` run 2 line clocks earlier (``out_fp`` 1,088 instead of 1,090 line clocks after ``in_fp``, with the bytes right at their new place) until a line soft reset. A longer slip overflows one FIFO and drains the other, after which a line soft reset relocks the stream.
+Derive ``clk`` and ``line_clk`` from one reference. Their phase is free, because every crossing between them passes a FIFO or a synchronizer. The 12 bench runs each use a line clock phase of their own, from 0 to 25.0 ns against ``clk``, and all pass in both sign-off runs of ``release-1.0``. The line FIFOs take up a short slip in which ``clk`` stops first. The clock_stop bench run stops ``clk`` for 6 periods and later ``line_clk`` for 2 periods in the same row and loses no byte. With ``line_clk`` stopped for 2 periods first and ``clk`` for 6 after it in one row, either no byte is lost, or one column of every output is lost and ``out_data`` and ``out_fp`` run 2 line clocks earlier, with the bytes right at their new place, until a line soft reset. Which of the two happens depends on the phase of the clocks and is not under your control. A longer slip overflows one FIFO and drains the other, after which a line soft reset relocks the stream.
 
 Host interface and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

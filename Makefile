@@ -11,6 +11,18 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(BUILD) NUM_C
 CORE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_core/config.mk
 CHIP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kx_chip/config.mk
 
+# The name of a sign-off run in the board timing sheet: by default the commit that is built, with
+# -dirty if the checkout has changes. A run that needs it stops before it builds anything if the name
+# is empty.
+ifeq ($(origin KX_RUN),undefined)
+KX_RUN := $(shell git -C $(CURDIR) describe --always --dirty --abbrev=7 2>/dev/null)
+endif
+ifneq ($(filter signoff board-timing,$(MAKECMDGOALS)),)
+ifeq ($(strip $(KX_RUN)),)
+$(error KX_RUN is empty and no commit could be read: name the run, for example make signoff KX_RUN=signoff-12)
+endif
+endif
+
 # A functional ECO's checks point these at its flow variant
 CORE_VARIANT ?= base
 CHIP_VARIANT ?= base
@@ -108,14 +120,12 @@ core-views:
 	test -s $(CORE_VIEWS)/kx_core.lef && test -s $(CORE_VIEWS)/kx_core.v
 
 # Full sign-off of both levels from the RTL, the project's own checks on their results, and the hand-off
-# views, pad list and board timing sheet. KX_RUN names the run in the sheet, and SIGNOFF_ARGS=--record
-# renews runs/signoff.csv. The top's layout and the checks on the layout run beside the partition's
+# views, pad list and board timing sheet. KX_RUN names the run in the sheet (by default the commit that
+# is built), and SIGNOFF_ARGS=--record renews runs/signoff.csv. The top's layout and the checks on the layout run beside the partition's
 # sign-off, which must end before the top's, since its levels and decks checks read the partition's
 # report. Every step runs, whatever failed before it, and the target fails if any step failed.
 .PHONY: signoff core-signoff chip-signoff own-checks
-KX_RUN ?=
 signoff: finish
-	test -n "$(KX_RUN)"
 	$(MAKE) core-views
 	status=0; \
 	$(MAKE) core-signoff > $(BUILD)/core_signoff.log 2>&1 & core=$$!; \
@@ -324,7 +334,6 @@ chip-views:
 
 # Board timing at the package pins, flat over both levels' routed views. KX_RUN names the run that the
 # figures come from, for example make board-timing KX_RUN=chip-2.
-KX_RUN ?=
 board-timing: chip-views
 	scripts/board_timing.sh build/board_timing "$(KX_RUN)" $(CHIP_VIEWS_DIR) $(CORE_VIEWS) doc/board_timing.rst
 

@@ -218,9 +218,9 @@ The test command is
 
 which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,design,bench,mutants,coverage` on `kx_chip` and, beside it, `signoff run --only lock,design,bench,coverage` on `kx_core`, the `kx_core` flow through global placement with the flow's own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and the floorplan rules (the spare groups and the revision pairs among them), and `signoff run --early` on both levels. It takes about 3 minutes.
 
-    make signoff KX_RUN=name
+    make signoff
 
-rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 125 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
+rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `KX_RUN=name` names the run; without it the name is the commit that is built (`git describe --always --dirty`), and without a commit to read the command stops before it builds anything. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 125 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
 
 Other targets:
 

@@ -55,6 +55,7 @@ dev-1          tree of c49ae0b     both levels   +0.877 / +3.211  0.000     +0.1
 release-2.0    clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, the release run; core PASS, chip open on mutants
 signoff-10     clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, beside the release run, same files at every stage
 signoff-11     clean, c5d3717      both levels   +0.520 / +3.466  0.000     +0.073  0         0    49.7%, release 3.0, top and checks again at 3f89ac4; core PASS, chip open on mutants
+signoff-12     clean, 2949a23      both levels   +0.520 / +3.466  0.000     +0.073  0         0    49.7%, make signoff with no run name; core PASS, chip open on mutants (24)
 =============  ==================  ============  ===============  ========  ======  ========  ===  ===========================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the

@@ -24,7 +24,7 @@ The scripts of 1.0 and 1.1 built databases that differed from build to build, fr
 
 Release 3.0 is a new layout of both levels. Its RTL fixes the ingress column count: a frame pulse at a low-nibble time makes the receiver drop the column in progress, and 2.0 counted columns on from the flag that locked the stream, so a frame moved one line clock earlier, or a stray `in_fp` on a low nibble, switched every connection to its neighbouring input column for good, without ALIGN in the first case. A frame flag in its place now restarts the count when the count expects column 0 or is one column short, and any other flag sets ALIGN (doc/specification.rst, Row timing in the core). The ID register reads revision 0x04. `spi_mosi` and `spi_cs_n` are timed from the falling edge of `spi_sclk`, on which the host changes them in mode 0, and the core ring is TopMetal2 on all four sides. doc/design_review.rst (Release 3.0) gives the review of these changes. Pins, outline, pads, clocks, modes, spare groups and the locked limits are those of 2.0.
 
-`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. A second clean build of the release commit gave the same partition at every stage up to global routing and a different one from the routed repair's incremental global route on (runs/signoff-11.rst); its sign-off had not ended when these records were written, so 3.0's figures rest on one build.
+`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. A second clean build of the release commit gave the same partition at every stage up to global routing and a different one from the routed repair's incremental global route on (runs/signoff-11.rst); its sign-off had not ended when these records were written, so 3.0's figures rest on one build. `make signoff` with no other argument, on a clean checkout of 2949a23, whose flow inputs are those of 3.0, gave a third routed partition with the same figures to 1 ps, SIGNOFF PASS for `kx_core`, and `kx_chip` open on its mutant draw at 24 of 30, since the proof that settled mutant 32 in `signoff-11` stopped at its CPU limit (runs/signoff-12.rst).
 
 ### Targets and measured results of release 3.0
 
@@ -220,7 +220,7 @@ which `.ci/run` calls on a clean checkout. It runs `signoff run --only lock,desi
 
     make signoff
 
-rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `KX_RUN=name` names the run; without it the name is the commit that is built (`git describe --always --dirty`), and without a commit to read the command stops before it builds anything. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 125 minutes beside another build, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
+rebuilds both levels of the design from the RTL to GDS, runs the full sign-off of `kx_core` and, once the top is built beside it, of `kx_chip`, runs the project's own checks, and writes the hand-off views, the pad list and the board timing sheet, which names the run. `KX_RUN=name` names the run; without it the name is the commit that is built (`git describe --always --dirty`), and without a commit to read the command stops before it builds anything. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. It takes about 130 minutes, most of it in detailed routing and the two DRC runs. Every stage of the flow runs on 8 threads, fixed in flow/kx_core/config.mk and flow/kx_chip/config.mk so that a build does not depend on the command line or the machine, and the repairs after pin access run on one thread (runs/repeat-2.rst). A `NUM_CORES` on the command line is overridden.
 
 Other targets:
 
@@ -288,7 +288,7 @@ The views of 1.1 and 1.1.1 are written by `make release-1.1` at their commits, i
 
 `kx_core` is signed off in every release. One item stands in signoff/pending, and it keeps the chip from sign-off in every release:
 
-- The chip's mutant draw catches fewer than the bar of 85% of 30, that is 26. On the 3.0 RTL it catches 25, with survivors 0, 5, 9, 26 and 28; mutant 29 of the 2.0 draw was set aside by rule in this run. On the 2.0 RTL it caught 24: the change of 1.1 in the RTL moved the draw, which now holds mutant 28 in place of 32. Mutant 32 of the earlier draw was proved equivalent only on a quiet machine, so the 1.x draws gave 24 or 25 (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The six that survive on 2.0 change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), an extra read in an ingress bank's write cycle whose data the fabric never samples (26), and a swap of the read-out and the late write within a slot of egress bank 3, which touch different halves or columns (28; the bench with that change made in the RTL passes every run). The command's own proofs settle none of them. signoff/pending gives the reason for each.
+- The chip's mutant draw catches fewer than the bar of 85% of 30, that is 26. On the 3.0 RTL it catches 25, with survivors 0, 5, 9, 26 and 28; mutant 29 of the 2.0 draw was set aside by rule in this run. It catches 24 where the command's proof of mutant 32, which needs 18.6 s of its 20 s CPU limit on a quiet machine, stops at the limit, as in `signoff-12` and in CI beside it, and 32 then survives: it sends connection bank 3's write-back from READ back to IDLE, but the write is issued from READ as before and nothing reads that bank's done flag. On the 2.0 RTL it caught 24: the change of 1.1 in the RTL moved the draw, which now holds mutant 28 in place of 32. Mutant 32 of the earlier draw was proved equivalent only on a quiet machine, so the 1.x draws gave 24 or 25 (25 in `release-1.0`, 24 in `release-1.1`, 25 in `release-1.1.1` and 24 in `signoff-9` beside it). Three rounds of bench work each followed the survivors: tests from the first draw's survivors, tests for the partition's survivors and a power-up that gives every reset an edge, and, for each of the six survivors of `signoff-5`, a reading of its mutated line against every pin that the interface defines, in every cycle, power-up and the first cycle after each reset included, which caught one more (21, a clock gate held open on a disabled pair). That reading rests on the RTL and the SRAM model; the pin traces of design and mutant were not compared in simulation. The six that survive on 2.0 change no pin that the interface defines: three registers without a reset that every reader reloads before use (0, 9, 29), a reload of the receive FIFO head from an entry that can't change before it is popped (5), an extra read in an ingress bank's write cycle whose data the fabric never samples (26), and a swap of the read-out and the late write within a slot of egress bank 3, which touch different halves or columns (28; the bench with that change made in the RTL passes every run). The command's own proofs settle none of them. signoff/pending gives the reason for each.
 
 The partition's draw passed at 26 of 30, exactly its bar, in every 1.x release. It does not rest on a proof near the command's bound: the two mutants proved equivalent took 0.02 s and 0.01 s, and two runs on the 1.1 RTL gave the same verdict for every mutant. Its survivors (13, 18, 22, 23) change nothing that the interface defines, so no bench check was added for them (runs/mutants-1.rst).
 

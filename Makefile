@@ -153,7 +153,7 @@ own-checks: layout-checks signoff-checks
 
 layout-checks:
 	status=0; \
-	for check in scan-sim reset-sim latency-note chip-layers check-floorplan; do \
+	for check in scan-sim reset-sim latency-note chip-layers tm2-space check-floorplan; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -202,6 +202,12 @@ CHIP_LAYERS_ODB ?= $(CHIP_RESULTS)/6_final.odb
 chip-layers:
 	KX_ODB=$(CHIP_LAYERS_ODB) KX_TOP_LAYER=Metal5 KX_RING_LAYER=TopMetal2 openroad -exit -no_splash -log $(CHIP_LOGS)/signal_layers.log \
 	  scripts/signal_layers.tcl > /dev/null; result=$$?; grep '^signal_layers' $(CHIP_LOGS)/signal_layers.log; exit $$result
+
+# The kit's rule TM2.bR on the chip's GDS: 5 um beside a TopMetal2 line wider than 5 um over a run of
+# more than 50 um. The kit's deck finds it only beside a narrow line, so this check measures it.
+.PHONY: tm2-space
+tm2-space:
+	$${PYTHON_EXE:-python3} scripts/tm2_wide_space.py --gds $(CHIP_RESULTS)/kx_chip.gds --top kx_chip
 
 chip-image:
 	scripts/layout_image.sh $(CHIP_RESULTS)/6_final.odb runs/kx_chip_route.png --layers Metal2,Metal3,Metal4,TopMetal1,TopMetal2 \

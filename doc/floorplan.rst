@@ -91,7 +91,7 @@ Clocks
 Power
 -----
 
-In ``kx_core`` the grid has Metal1 rails on every row, Metal5 straps (2.2 um, centred between rails, at a 75.6 um pitch) and TopMetal1 straps, with the supply pins on TopMetal1. Metal5 stripes cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of every SRAM. In ``kx_chip`` an 8 um TopMetal2 core ring and 10 um TopMetal2 straps at 100 um join the partition's TopMetal1 pins, and the ring is fed from the core rails of the pad ring, which the 12 core supply pads supply. VDD is the outer ring and VSS the inner one, 2 um apart and 6 um off the core area. Where a connection crosses the other net's side, it passes under it on TopMetal1: each VSS pad connection of the east and west edges runs on TopMetal1 from the pad's rail to the inner side (80 connections), and each VDD strap that reaches the outer side drops to TopMetal1 under the inner side and lands again before the partition's edge (19 straps). The flow's ring generator draws the east and west sides on TopMetal1, and ``flow/kx_chip/ring.tcl`` moves them to TopMetal2 and builds these crossings. The 8 I/O supply pads stand beside the egress outputs, one pair after each group of eight, where all 32 outputs switch together.
+In ``kx_core`` the grid has Metal1 rails on every row, Metal5 straps (2.2 um, centred between rails, at a 75.6 um pitch) and TopMetal1 straps, with the supply pins on TopMetal1. Metal5 stripes cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!) of every SRAM. In ``kx_chip`` a TopMetal2 core ring, each side 6.5 um wide, and 10 um TopMetal2 straps at 100 um join the partition's TopMetal1 pins, and the ring is fed from the core rails of the pad ring, which the 12 core supply pads supply. VDD is the outer ring and VSS the inner one, 5 um apart and 6 um off the core area, since the kit's rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um (``make tm2-space`` measures it on the chip's GDS). The ring's outer edge stands 2.22 um inside the pads' edge on the east and west. Where a connection crosses the other net's side, it passes under it on TopMetal1: each VSS pad connection of the east and west edges runs on TopMetal1 from the pad's rail to the inner side (80 connections), and each VDD strap that reaches the outer side drops to TopMetal1 under the inner side and lands again before the partition's edge (19 straps). The flow's ring generator draws the east and west sides on TopMetal1, and ``flow/kx_chip/ring.tcl`` moves them to TopMetal2 and builds these crossings. The 8 I/O supply pads stand beside the egress outputs, one pair after each group of eight, where all 32 outputs switch together.
 
 The static IR-drop budget of 3% is shared between the levels, since their drops add: 2.0% for ``kx_core`` and 1.0% for ``kx_chip``.
 

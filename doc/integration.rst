@@ -91,7 +91,7 @@ Supplies and power grid
 
 The partition has one supply pair, VDD and VSS. Its supply pins are 15 TopMetal1 straps of each net, 4 um wide, which run the full height of the partition at a 60 um pitch. In the abstract of ``release-1.0`` the VSS straps start at x = 28.08 um and the VDD straps at x = 36.08 um from the west edge. Inside the partition they join Metal5 straps and the Metal1 rails of every row, and Metal5 stripes over each SRAM join its Metal4 supply pins (VDD!, VDDARRAY! and VSS!). Nothing else of the partition needs a supply connection.
 
-At the top an 8 um core ring stands in the 30 um gap between the pads and the partition. Its north and south sides are TopMetal2 and its east and west sides TopMetal1, since each side is drawn in its layer's preferred direction, and the 12 core supply pads feed it. TopMetal2 straps 10 um wide, VDD and VSS 5 um apart with one pair every 100 um, run east to west across the partition from ring side to ring side. A TopVia2 joins each strap to every TopMetal1 pin of its net that it crosses (flow/kx_chip/pdn.tcl). The I/O supply (IOVDD and IOVSS) stays in the pad ring.
+At the top a core ring on TopMetal2 stands in the 30 um gap between the pads and the partition: VDD outside and VSS inside, each side 6.5 um wide, 5 um apart, and fed by the 12 core supply pads. A VSS pad connection or a VDD strap that crosses the other net's side passes under it on TopMetal1 (doc/floorplan.rst, Power). TopMetal2 straps 10 um wide, VDD and VSS 5 um apart with one pair every 100 um, run east to west across the partition from ring side to ring side. A TopVia2 joins each strap to every TopMetal1 pin of its net that it crosses (flow/kx_chip/pdn.tcl). The I/O supply (IOVDD and IOVSS) stays in the pad ring.
 
 The specification allows a static IR drop of 3% per rail. Since the drops of the two levels add, the limit is shared as 2.0% for ``kx_core`` and 1.0% for ``kx_chip``. The partition's run assumes ideal supplies at its TopMetal1 pins. The chip's run assumes them at the pads and takes the partition's current from the partition's own run.
 

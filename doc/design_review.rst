@@ -211,3 +211,5 @@ Release 3.0 restarts the ingress column count on a frame flag in its place, time
      - The bench's SPI master checks the rules on every fall of ``spi_cs_n``.
 
 The reviewer also found these to close: a single move of one line clock either way and the ingress bank's half for columns 18 and 269, odd stray pulses near columns 17 and 18 and at the row boundary, the realignment by either soft reset, the arithmetic of the partition's SPI budgets, the 9 periods of the ``spi_miso`` enable path (the 9th rising edge carries the first turnaround bit), the ring's spacings, enclosures and landings, the partition's real TopMetal1 (28 um and 38 um inside its edge from the landings), and the current of the TopMetal1 crossings (each rated above 150 mA, against 46 mA for the whole core). Moves together with a soft reset were checked by reading only.
+
+The ring's sides in 3.0 are 8 um wide and 2 um apart, where the kit's recommended rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um. The kit's deck, as the review ran it, gives no marker where two wide lines face each other, and the review did not measure the rule otherwise. The head draws the sides 6.5 um wide and 5 um apart, and ``make tm2-space`` measures the rule on the chip's GDS (README, Known issues).

@@ -56,6 +56,7 @@ release-2.0    clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.1
 signoff-10     clean, 6bb2128      both levels   +0.877 / +3.211  0.000     +0.116  0         0    49.6%, beside the release run, same files at every stage
 signoff-11     clean, c5d3717      both levels   +0.520 / +3.466  0.000     +0.073  0         0    49.7%, release 3.0, top and checks again at 3f89ac4; core PASS, chip open on mutants
 signoff-12     clean, 2949a23      both levels   +0.520 / +3.466  0.000     +0.073  0         0    49.7%, make signoff with no run name; core PASS, chip open on mutants (24)
+signoff-13     clean, 4b2b7cc      both levels   +0.520 / +3.466  0.000     +0.073  0         0    49.7%, core ring 6.5 um, 5 um apart (TM2.bR 0 markers); core PASS, chip open on mutants (24)
 =============  ==================  ============  ===============  ========  ======  ========  ===  ===========================================
 
 ``place-1b`` is the database of ``place-1`` read again after the first scan-data exception was added to the
@@ -118,6 +119,8 @@ release-1.1.1   release 1.1.1: the release run at aea0e6e and the build beside i
 spares-1        spare groups and revision pairs, and the floorplan rules failing on a bad database
 release-2.0     release 2.0: the release run at 6bb2128 and the build beside it
 signoff-11      release 3.0: the build of c5d3717 and the top's steps again at 3f89ac4
+signoff-12      make signoff without a run name
+signoff-13      the core ring for TM2.bR, the check on bad inputs, and the kit's deck on the chip
 ==============  ===============================================================================
 
 Each record names the files, targets and configurations of its own commit. The overlay of release 1.1
@@ -127,7 +130,7 @@ so the records up to ``release-1.1.1`` name files that only those commits hold.
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off of each level. ``signoff run --record``
 writes it (``signoff-2``, ``release-1``, ``signoff-7``, then the release run ``release-1.0`` at 7a5537d). The rows of
-``kx_core`` and ``kx_chip`` now come from ``signoff-11``, the run of release 3.0. The ``record`` check of each later run compares its
+``kx_core`` and ``kx_chip`` now come from ``signoff-13``, the run of the head after 3.0. The ``record`` check of each later run compares its
 figures with it. For the ``eco`` and ``route-9`` rows the slack is the flow's own report; ``chip-3`` was
 judged by sign-off's DRC alone, and ``signoff-6``, ``release-1`` and ``signoff-7`` give sign-off's figures of the partition
 (setup func/shift, hold at the fast corner).

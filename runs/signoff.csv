@@ -12,7 +12,7 @@ kx_chip,hold_slack_ns,2.21648
 kx_chip,max_delays_ns,8.5
 kx_chip,multicycles,17
 kx_chip,period_ns,8.5734
-kx_chip,power_mw,56.0541
+kx_chip,power_mw,56.0535
 kx_chip,request_rows_by_units,2.822
 kx_chip,setup_slack_ns,0.910143
 kx_chip,synth_cells,76
@@ -31,8 +31,8 @@ kx_core,hold_slack_ns,0.072714
 kx_core,max_delays_ns,8.5
 kx_core,multicycles,17
 kx_core,period_ns,8.5734
-kx_core,power_mw,55.5561
+kx_core,power_mw,55.5555
 kx_core,setup_slack_ns,0.519762
 kx_core,synth_cells,18433
 kx_core,timed_endpoints,15676
-kx_core,wire_length_um,2.18996e+06
+kx_core,wire_length_um,2.18994e+06

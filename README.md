@@ -4,7 +4,7 @@ Kaolinite-DXC is an eight-port, strictly nonblocking SDH time-space-time cross-c
 
 <img src="runs/kx_chip_route.png" alt="Routed kx_chip" width="140">
 
-The routed chip of release 3.0 (run `signoff-11`): pads and partition in grey, bond pads, the TopMetal2 core ring and straps in blue, the TopMetal1 crossings under the ring in red. runs/kx_core_route.png shows the routed partition of release 2.0 (`release-2.0`), and runs/kx_core_spares.png its floorplan with the spare groups and the revision pairs.
+The routed chip of the head (run `signoff-13`): pads and partition in grey, bond pads, the TopMetal2 core ring and straps in blue, the TopMetal1 crossings under the ring in red. runs/kx_core_route.png shows the routed partition of release 2.0 (`release-2.0`), and runs/kx_core_spares.png its floorplan with the spare groups and the revision pairs.
 
 ## Releases
 
@@ -16,15 +16,34 @@ The routed chip of release 3.0 (run `signoff-11`): pads and partition in grey, b
 | 2.0 | 6bb2128 | the change of 1.1 in the RTL, ID revision 0x03 in tie cells that a metal fix can step, 143 spare cell groups, hold and setup margins in the base flow | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 | 3.0 | f44f03e | a frame flag in its place restarts the ingress column count, ID revision 0x04; SPI inputs timed from the falling edge; core ring on TopMetal2 on all four sides | `make signoff KX_RUN=name` | `kx_core` signed off; `kx_chip` open on its mutant draw |
 
-The head holds release 3.0. `make signoff` builds and signs off 3.0. Releases 1.0, 1.1, 1.1.1 and 2.0 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head. No metal fix of 2.0 was made, so the head carries no metal-fix script.
+The head holds release 3.0 with its core ring drawn again (The head after 3.0). `make signoff` builds and signs off the head. Releases 1.0, 1.1, 1.1.1 and 2.0 are built from their own commits with the commands in the table above: the 1.1 patch, its ECO edits and `make release-1.1` stand at c86fc25 and aea0e6e, and no longer at the head. No metal fix of 2.0 was made, so the head carries no metal-fix script.
 
 The scripts of 1.0 and 1.1 built databases that differed from build to build, from the clock tree on (runs/repeat-1.rst), so their figures below hold for the builds that gave them. Release 1.1.1 fixed the scripts. Two clean builds of aea0e6e, side by side in separate checkouts, gave the same database at every stage, and so did two builds of 93c7cf8 before them (runs/repeat-2.rst). A build of the present scripts gives the 1.0 design another clock tree than the release run of 7a5537d did, and its figures are given beside those of 1.0.
+
+## The head after 3.0
+
+The head is release 3.0 with its core ring drawn again. The kit's recommended rule TM2.bR asks 5 um of space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and the VDD and VSS sides of 3.0's ring are 8 um wide and 2 um apart (Known issues). Each side is now 6.5 um wide and the two 5 um apart, 6 um off the core area as before, so the ring's outer edge stays 2.22 um inside the pads' edge on the east and west (doc/floorplan.rst, Power). `make tm2-space` measures the rule on the chip's GDS, and `make signoff` runs it. Sign-off's DRC does not run the rule. The RTL, the partition's flow inputs, pins, pads, straps and crossings are those of 3.0.
+
+`make signoff KX_RUN=signoff-13 SIGNOFF_ARGS=--record` on a clean checkout of 4b2b7cc, with an empty build folder, is the run of the head, and every figure below comes from it (runs/signoff-13.rst). `kx_core` gave SIGNOFF PASS with its goals. `kx_chip` gave SIGNOFF OPEN on its mutant draw alone, at 24 of 30, since the proof of mutant 32 stopped at its CPU limit on a loaded machine, and every other check passed. Every one of the project's own checks passed, `make tm2-space` with 0 markers. The rows of 3.0's table for the line inputs and outputs, SPI, throughput, chip latency, frame pulse, route search, fabric latency, spare cells, revision, metal fix margin, outline, pads and scan gave the same figures in this run, to the digits given there (`make check-floorplan` on the routed partition after the run); the seal ring and fill are drawn by the flow of 3.0 and were not counted again.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, slow corner | 8.5734 ns, setup slack >= 0; the base keeps +0.10 ns | `kx_core` +0.520 ns func, +3.466 ns shift; flat over both levels +0.520 ns func, +3.546 ns shift | `signoff-13` |
+| hold, every corner | slack >= 0; the base keeps +0.05 ns | `kx_core` +0.073 ns fast, +0.127 ns typical, +0.217 ns slow, the same in both modes; flat +0.073 ns in both modes | `signoff-13` |
+| board timing | as 3.0 | every figure of doc/board_timing.rst as in `signoff-11`, 0 missed | `signoff-13` |
+| static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.064% (0.763 mV), `kx_chip` 0.474% (5.7 mV) at 56.1 mW | `signoff-13` |
+| DC electromigration | supply pads and ring within the technology's limits | ring sides at most 7.3% of their limit (VDD west); core grids: worst segment 65.5%, a TopVia2 cut at a strap's landing, judged as one cut where the solver lumps the cuts; supply pads up to 20.3 mA; I/O supply as 3.0, the whole current through one pad 24.6% | `signoff-13` (`make em-check`) |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels; TM2.bR 0 markers (`make tm2-space`), and 0 in the kit's deck | `signoff-13` |
+| layers | signals on Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 ring and straps | no signal wire above Metal5 at either level; the core ring on TopMetal2 alone, 8 shapes; 161 TopMetal2 strap and connection shapes and 99 TopMetal1 crossings (`make chip-layers`) | `signoff-13` |
+| size | about 30,000 cells (estimate) | 18,433 synthesized cells; 27,439 placed, 49.7% | `signoff-13` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 24 of 30 (80%), control 20 of 20 | `signoff-13` |
+| coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `signoff-13` |
 
 ## Release 3.0
 
 Release 3.0 is a new layout of both levels. Its RTL fixes the ingress column count: a frame pulse at a low-nibble time makes the receiver drop the column in progress, and 2.0 counted columns on from the flag that locked the stream, so a frame moved one line clock earlier, or a stray `in_fp` on a low nibble, switched every connection to its neighbouring input column for good, without ALIGN in the first case. A frame flag in its place now restarts the count when the count expects column 0 or is one column short, and any other flag sets ALIGN (doc/specification.rst, Row timing in the core). The ID register reads revision 0x04. `spi_mosi` and `spi_cs_n` are timed from the falling edge of `spi_sclk`, on which the host changes them in mode 0, and the core ring is TopMetal2 on all four sides. doc/design_review.rst (Release 3.0) gives the review of these changes. Pins, outline, pads, clocks, modes, spare groups and the locked limits are those of 2.0.
 
-`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included. Every one of the project's own checks passed. A second clean build of the release commit gave the same partition at every stage up to global routing and a different one from the routed repair's incremental global route on (runs/signoff-11.rst); its sign-off had not ended when these records were written, so 3.0's figures rest on one build. `make signoff` with no other argument, on a clean checkout of 2949a23, whose flow inputs are those of 3.0, gave a third routed partition with the same figures to 1 ps, SIGNOFF PASS for `kx_core`, and `kx_chip` open on its mutant draw at 24 of 30, since the proof that settled mutant 32 in `signoff-11` stopped at its CPU limit (runs/signoff-12.rst).
+`make signoff KX_RUN=signoff-11 SIGNOFF_ARGS=--record` on a clean checkout, with an empty build folder, is the run of 3.0, and every figure in the table below comes from it. It built and signed off the partition at c5d3717, whose flow inputs are those of this release, and ran the top's layout, its sign-off and the checks after it again at 3f89ac4, after three faults that it found were fixed: the ring script as a flow hook, the reset simulation's expected revision, and the SPI inputs' minimum delay in shift at the chip (runs/signoff-11.rst lists each). The commits after 3f89ac4 change documents and run records only, and f44f03e, which adds the run's records, is the release commit. `kx_core` is signed off: it gave SIGNOFF PASS with its goals, and `signoff run --release` on the run's build passed as well (30 checks). `kx_chip` is not signed off. Its one open item is the mutant draw, 25 of 30 where the bar is 26 (see Open items), and every other check passed, the kit's DRC and LVS of the new ring included, as sign-off runs them. The ring breaks the kit's recommended rule TM2.bR, which sign-off does not run (Known issues); the head draws it again. Every one of the project's own checks passed. A second clean build of the release commit gave the same partition at every stage up to global routing and a different one from the routed repair's incremental global route on (runs/signoff-11.rst); its sign-off had not ended when these records were written, so 3.0's figures rest on one build. `make signoff` with no other argument, on a clean checkout of 2949a23, whose flow inputs are those of 3.0, gave a third routed partition with the same figures to 1 ps, SIGNOFF PASS for `kx_core`, and `kx_chip` open on its mutant draw at 24 of 30, since the proof that settled mutant 32 in `signoff-11` stopped at its CPU limit (runs/signoff-12.rst).
 
 ### Targets and measured results of release 3.0
 
@@ -49,7 +68,7 @@ Release 3.0 is a new layout of both levels. Its RTL fixes the ingress column cou
 | scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist; the 143 spare flops in no chain | `signoff-11` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.064% (0.763 mV), `kx_chip` 0.443% (5.3 mV) at 56.1 mW | `signoff-11` |
 | DC electromigration | supply pads and ring within the technology's limits | ring sides at most 5.6% of their limit; core grids: worst segment 60.2%, a TopVia2 cut at a strap's landing, judged as one cut where the solver lumps the cuts; supply pads up to 20.5 mA; I/O supply: 28.56 mA in all at the fast corner, the whole current through one pad 24.6% | `signoff-11` (`make em-check`) |
-| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `signoff-11` |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels in sign-off; the chip breaks the kit's recommended rule TM2.bR, which sign-off does not run, with 4 markers, one on each core ring side, 2 um apart where 5 um is asked (Known issues) | `signoff-11`; TM2.bR by `make tm2-space` on the floorplan GDS of 6301244 |
 | seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's fill in the top's free area | `signoff-11` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `signoff-11` |
 | coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `signoff-11` |
@@ -81,7 +100,7 @@ Release 2.0 is commit 6bb2128. Its RTL holds the change of 1.1, so `out_fp` stay
 | scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist; the 143 spare flops in no chain | `release-2.0` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.060% (0.715 mV), `kx_chip` 0.417% (5.0 mV) at 55.8 mW | `release-2.0` |
 | DC electromigration | supply pads and ring within the technology's limits | core grids: worst segment 33.6% of its limit (a TopVia2 cut), supply pads up to 19.8 mA; I/O supply: 28.6 mA in all at the fast corner, a single IOVSS pad 12.5% of its metal's limit, the ring 0.9%, the whole current through one pad 24.6% | `release-2.0` (`make em-check`) |
-| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `release-2.0` |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels in sign-off; the chip breaks the kit's recommended rule TM2.bR, which sign-off does not run, with 2 markers, on the north and south core ring sides (Known issues) | `release-2.0`; TM2.bR by `make tm2-space` on the floorplan GDS of 6bb2128 |
 | seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's fill in the top's free area | `release-2.0` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 24 of 30 (80%), control 20 of 20 | `release-2.0` |
 | coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-2.0` |
@@ -109,7 +128,7 @@ Release 1.1.1 is commit aea0e6e. It has the RTL, the ECO and the pins of 1.1, an
 | scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the ECO's netlist | `release-1.1.1` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.080% (0.954 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `release-1.1.1` |
 | DC electromigration | supply pads and ring within the technology's limits | core grids: worst segment 31.6% of its limit (a TopVia2 cut), supply pads up to 18.6 mA; I/O supply: 28.6 mA in all at the fast corner, a single IOVSS pad 12.5% of its metal's limit, the ring 0.9%, the whole current through one pad 24.6% | `release-1.1.1` (`make em-check`) |
-| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `release-1.1.1` |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels in sign-off; the kit's recommended rule TM2.bR, which sign-off does not run, was not measured on this chip, whose core ring is drawn by the script of 1.0 (Known issues) | `release-1.1.1` |
 | seal ring and fill | in the GDS | as 1.0; the ECO's gaps refilled with 72 decap and filler cells and the partition's metal fill drawn again | `release-1.1.1` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `release-1.1.1` |
 | coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-1.1.1` |
@@ -138,7 +157,7 @@ Release 1.1 is commit c86fc25, and its figures below stay as they were measured.
 | scan | chains on the port data pads, at most 32 | 31 chains, 2,890 scan flops, all flushed in shift on the ECO's netlist | `release-1.1` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.083% (0.995 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `release-1.1` |
 | DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut); supply pads up to 18.6 mA | `release-1.1` (`make em-check`) |
-| DRC, LVS, antennas | no marker, no waiver | pass at both levels | `release-1.1` |
+| DRC, LVS, antennas | no marker, no waiver | pass at both levels in sign-off; the kit's recommended rule TM2.bR, which sign-off does not run, was not measured on this chip, whose core ring is drawn by the script of 1.0 (Known issues) | `release-1.1` |
 | seal ring and fill | in the GDS | as 1.0; the ECO's gaps refilled with 33 decap and filler cells and the partition's metal fill drawn again | `release-1.1` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 24 of 30 (80%), control 20 of 20 | `release-1.1` |
 | coverage | 90% of lines and branches | 99.76% of lines, 98.95% of branches | `release-1.1` |
@@ -172,7 +191,7 @@ The README of the release commit gave the figures of `signoff-7` (81e21b1, runs/
 | scan | chains on the port data pads, at most 32, each in one clock domain; shift at 20 MHz | 31 chains, 2,890 scan flops, all flushed in shift on the routed netlist by `make scan-sim` | `release-1.0` |
 | static IR drop | 3% per rail: 2.0% `kx_core`, 1.0% `kx_chip` | `kx_core` 0.083% (0.99 mV), `kx_chip` 0.393% (4.7 mV) at 52.7 mW | `release-1.0` |
 | DC electromigration | supply pads and ring within the technology's limits | worst segment 31.6% of its limit (a TopVia2 cut); supply pads up to 18.6 mA, for which the I/O library states no limit | `release-1.0` (`make em-check`) |
-| DRC and LVS | no marker, no waiver | pass at both levels, the kit's density rules included at the top (Activ 41.0%, GatPoly 17.6%, every 800 um window) | `release-1.0` |
+| DRC and LVS | no marker, no waiver | pass at both levels in sign-off, the kit's density rules included at the top (Activ 41.0%, GatPoly 17.6%, every 800 um window); the chip breaks the kit's recommended rule TM2.bR, which sign-off does not run, with 2 markers, on the north and south core ring sides (Known issues) | `release-1.0`; TM2.bR by `make tm2-space` on the floorplan GDS of 7a5537d |
 | antennas | the kit's rules | pass at both levels | `release-1.0` |
 | seal ring and fill | in the GDS | the kit's seal ring; decaps and Metal1 to Metal4 fill in the partition; the kit's Activ, GatPoly and metal fill in the top's free area (density in doc/floorplan.rst) | `release-1.0` |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 26 of 30 (87%), control 18 of 20; chip 25 of 30 (83%), control 20 of 20 | `release-1.0` |
@@ -250,6 +269,7 @@ The project's own checks, each shown failing on bad inputs in runs/checks-1.rst 
 | `make flat-timing` | both levels' sign-off netlists and SPEF, every mode at every corner, in OpenSTA (runs/flat-1.rst) |
 | `make em-check` | DC current of every supply segment, pad and ring side against the technology LEF's limits, and of each I/O supply pad and the pad ring from the outputs' loads and rates (scripts/io_supply.py) |
 | `make chip-layers` | no signal wire of the top above Metal5, and the core ring on TopMetal2 alone |
+| `make tm2-space` | the kit's recommended rule TM2.bR on the chip's GDS: 5 um of space beside every part of a TopMetal2 shape wider than 5 um over a run of more than 50 um, to every other shape and to the shape's own narrow parts (scripts/tm2_wide_space.py; failing on the ring of 3.0 in runs/signoff-13.rst) |
 | `make check-floorplan` | the placed partition against the floorplan, scan and spare cell rules and the revision value of the RTL (in CI) |
 
 `build/` holds every generated file and can be a link to a scratch disk.
@@ -297,3 +317,10 @@ Clean builds of 1.0 and 1.1 did not repeat, from the clock tree on (runs/repeat-
 The bench of release 1.1, now the bench of the head, compares `irq_n` in every `clk` cycle against its own record of the status bits and their enables, except in windows where the interface leaves a delay free (the end of a request, the return of PARITY), which cover 0.1% to 0.6% of a run's cycles. A register write, a refused request and a RANGE result are timed to the exact `clk` edge that the interface gives. It checks that `spi_miso` is undriven whenever `spi_cs_n` is high: the pin must read z 1 ps after every rising edge of `spi_cs_n` and in every cycle after it, and, since a two-state simulator reads an undriven net as 0, it must also follow a weak 1 and a weak 0 at that first probe, in the first four cycles and every 512 cycles after that. In test mode it judges only `out_data[31]`, which drives 0: the test mode run holds `scan_en` at 0, where the chain ends show no defined value, and shifting is checked by `make scan-sim` on the routed partition. The 1.0 bench allowed a window of 1 to 16 `clk` edges for a write to take effect.
 
 Noticed and not changed in 3.0: a flag that the receive FIFO hands to the core one cycle off its time at alignment, or a second move of the frame in the same direction, sets ALIGN instead of being followed, and a stray pulse one line clock after a regular one looks like a move and back, so its frame carries wrongly paired nibbles without ALIGN (doc/design_review.rst, W3 and W5; the interface states both). The clear of the SPI shifter when `spi_cs_n` rises shortly before rising edge 40 is not timed, since sign-off does not time asynchronous assertion (W7). The partition's setup slack fell from +0.877 ns to +0.520 ns on the same kind of path without an analysis of the cause, and 16 `clk` endpoints now keep less than the 0.9 ns that a metal fix at the spares' reach needs. `make em-check` judges the crossings' landing vias as one cut where the solver lumps their cuts (60.2%). The `spi_miso` disable and enable times have no requirement. The I/O supply check takes the pads' metal widths as measured once in the kit's layout, and leaves peak currents, simultaneous switching, bond wires and the package out. The `eco` variant of the partition (runs/eco-3.rst) is not signed off and is not part of either release.
+
+### Known issues
+
+These break the kit's recommended rules, which sign-off does not run.
+
+- `kx_chip:drc:rule/TM2.bR`, the kit's recommended rule of 5 um of space beside a TopMetal2 line wider than 5 um over a run of more than 50 um. Every released chip breaks it at its core ring, whose VDD and VSS sides are 8 um wide and 2 um apart. Release 3.0 gives 4 markers, one on each side, at (804.96, 336.54), (804.96, 3606.00), (331.56, 1971.27) and (1278.36, 1971.27), each a space of 2.000 um. Releases 2.0 and 1.0, whose east and west sides are TopMetal1, give 2, at (804.96, 340.54) and (804.96, 3602.00). Each figure is `make tm2-space` on the GDS of the chip's floorplan database (ring and pads, partition empty) built at 6301244, 6bb2128 and 7a5537d, whose ring scripts are those of 3.0, 2.0 and 1.0 (runs/signoff-13.rst). Releases 1.1 and 1.1.1 keep the ring of 1.0 and were not measured. The head draws the sides 6.5 um wide and 5 um apart, and gives no marker (The head after 3.0). The kit's deck finds none of these markers: it measures the rule from all TopMetal2 to the wide parts of TopMetal2, and where two wide lines face each other each line's own edge shields the other's wide part, so it gives markers only where a wide line faces a narrow one. The same two-layer form stands in the deck's Metal1 and Metal2 to Metal5 wide-line rules (M1.e, M1.f, Mn.e, Mn.f), and no check here measures those in the way that `make tm2-space` measures TM2.bR.
+- `kx_chip:drc:rule/Pad.fR`, the kit's recommended rule of 7 um of metal exit length from a pad opening. The kit's deck, run for its TopMetal2 and pad tables on the chip's GDS of `signoff-13` (flat mode, 439 s), gives 613 markers on Metal2, 96 on each of Metal3, Metal4, Metal5 and TopMetal1, and 126 on TopMetal2, where the I/O cells' pad pins join the bond pads (runs/signoff-13.rst). Sign-off's DRC does not run the rule. The released chips have the same pads and bond pads and were not measured. The markers were not analysed further, and the pad ring is not changed for them.
